@@ -1,5 +1,5 @@
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 4
+NUM_CORES ?= 8
 FLOW_VARIANT ?= base
 WORK_HOME := $(CURDIR)/build/flow
 STAMPS := $(WORK_HOME)/stamps/$(FLOW_VARIANT)
@@ -89,7 +89,7 @@ clean:
 # section, and files
 SYNTH_INPUTS = design.json $(wildcard rtl/*.sv) $(VERILOG_FILES) $(wildcard constraints/*.sdc) $(SDC_FILE)
 FLOORPLAN_INPUTS = $(wildcard $(addprefix flow/,core_area.tcl pad_ring.tcl floorplan.tcl pdn.tcl \
-  make_tracks.tcl fastroute.tcl scan_replace.tcl))
+  make_tracks.tcl fastroute.tcl scan_replace.tcl layer_rc.tcl))
 PLACE_INPUTS = $(wildcard $(addprefix flow/,pre_global_place.tcl post_global_place.tcl scan_stitch.tcl \
   spares.tcl detail_place.tcl))
 

@@ -53,6 +53,8 @@ export MACRO_PLACE_HALO = 10 10
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal2
+# wire parasitics for every estimate before extraction, fitted to an extracted routed database
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/layer_rc.tcl
 
 # placement
 export PLACE_DENSITY = 0.60
