@@ -23,3 +23,11 @@ set_false_path -from [get_clocks clk] -to [get_ports {spi_miso out_valid out_ape
 # The functional constraint times these pins on adc_clk only, so their hold on clk is added here for
 # the repair; the shift and capture modes time them in full.
 set_input_delay -clock clk -min 1.0 -add_delay [get_ports {adc_data_a[0] adc_data_a[1] adc_data_a[2] adc_data_a[3] adc_data_a[4] adc_data_a[5] adc_data_a[6] adc_data_a[7]}]
+
+# chip reset in test mode
+# The shift and capture modes time rst_n against the tester clock with the same 1.0 ns minimum
+# input delay, and its removal at the reset synchronizers' flops, which rst_n clears directly, was
+# the one miss there. The functional constraint takes rst_n out of hold, so that is undone here for
+# the repair.
+unset_path_exceptions -hold -from [get_ports rst_n]
+set_input_delay -clock clk -min 1.0 -add_delay [get_ports rst_n]

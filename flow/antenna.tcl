@@ -16,7 +16,8 @@ puts "antenna: $fill_removed plain fill cells taken out"
 
 set round 0
 while { [check_antennas] && $round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
-  repair_antennas
+  # with margin, so that the rerouted nets do not break the rule again in the next round
+  repair_antennas -ratio_margin 10
   check_placement
   detailed_route {*}$::all_args
   incr round

@@ -13,11 +13,16 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts.tcl
 export CONSTRAINTS_SDC = $(PROJECT_ROOT)/constraints/flow.sdc
 
-# hold at both corners, with margin for extraction against the placement estimate
+# Hold is repaired at both corners. Setup keeps margin for the estimate's error against extraction
+# (a median of 12% a net with flow/layer_rc.tcl, more on nets that the detailed router detours).
 export HOLD_SLACK_MARGIN = 0.1
-export SETUP_SLACK_MARGIN = 0.0
+export SETUP_SLACK_MARGIN = 0.2
 
 # global route
+# The repair after global routing fixes slew and capacitance to 70% of their limits, for the same
+# error and for the antenna diodes that come after it.
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 30
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
@@ -32,5 +37,5 @@ export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # so flow/antenna.tcl repairs instead.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/antenna.tcl
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export DETAILED_ROUTE_END_ITERATION = 40

@@ -59,9 +59,9 @@ report_worst_slack -min
 
 # antennas again, with margin
 # Routes from the detailed router run longer than the global route's, and diodes can be placed
-# only now, before decap fills the rows: 41 nets broke the rule after detailed routing without
-# this margin.
-repair_antennas -ratio_margin 20 -iterations 5
+# only now, before decap fills the rows. With a margin of 20, 35 nets still broke the rule after
+# detailed routing, and each of the three repair rounds that followed took 24 minutes.
+repair_antennas -ratio_margin 30 -iterations 5
 check_placement
 
 # congestion maps of the core and of the spine, from the global route
