@@ -50,9 +50,9 @@ $(RESULTS)/pteropod_fes.gds: $(RESULTS)/6_final.gds flow/finish_gds.py flow/fill
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) $(KLAYOUT) -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/filler.py \
 	  -rd output_file=$(RESULTS)/7_2_metal_fill.gds -rd no_activ $(RESULTS)/7_1_sealed.gds \
 	  >$(BACKEND_LOGS)/7_2_metal_fill.log 2>&1
-	$(KLAYOUT) -b -r flow/fill_activ.drc -rd input=$(RESULTS)/7_2_metal_fill.gds -rd output=$@.tmp \
-	  >$(BACKEND_LOGS)/7_3_activ_fill.log 2>&1
-	mv $@.tmp $@
+	$(KLAYOUT) -b -r flow/fill_activ.drc -rd input=$(RESULTS)/7_2_metal_fill.gds \
+	  -rd output=$(RESULTS)/7_3_activ_fill.gds >$(BACKEND_LOGS)/7_3_activ_fill.log 2>&1
+	mv $(RESULTS)/7_3_activ_fill.gds $@
 
 # hand-off views: GDS, netlist, constraints of every mode, and for each corner its parasitics
 # and Liberty model; the LEF abstract and the pinout come with the typical corner
