@@ -33,8 +33,8 @@ signoff_verdict() {
 mkdir -p build/ci
 
 step "reference model self-test" bash -c "cd model && python3 -m unittest -v test_model"
-step "signoff lock, design, bench, mutants" \
-  signoff_verdict build/ci/signoff_function.log --only lock,design,bench,mutants --out build/ci/signoff_function
+step "signoff lock, design, bench, coverage, mutants" \
+  signoff_verdict build/ci/signoff_function.log --only lock,design,bench,coverage,mutants --out build/ci/signoff_function
 step "four-state simulation" scripts/four_state_sim.sh
 step "flow through placement" make place NUM_CORES="${NUM_CORES:-8}"
 step "signoff early on the placed database" \

@@ -722,6 +722,7 @@ module pteropod_fes_tb;
     logic [63:0] value;
     real start;
     real deadline;
+    real busy_until;
     reg_write(REG_COMMAND, COMMAND_BIST_START);
     start = spi_done_time;
     deadline = start + (BIST_LIMIT_CYCLES + 8) * clk_period;
@@ -733,10 +734,12 @@ module pteropod_fes_tb;
       expect_value("sequence table read during BIST", value, 0);
       table_write(SPACE_SEQUENCE, 1, 64'h0123_4567_89AB_CDEF);
     end
+    busy_until = start;
     forever begin
       reg_read(REG_STATUS, status);
       if (status[STATUS_BIST_DONE])
         break;
+      busy_until = spi_done_time;
       // the value was taken after the 16th edge, 72 edges before the end
       if (spi_done_time - 72 * 2.0 * SPI_HALF > deadline) begin
         fail($sformatf("BIST not done %0d clk cycles after its start", BIST_LIMIT_CYCLES));
@@ -744,6 +747,9 @@ module pteropod_fes_tb;
       end
     end
     $display("note: BIST done within %0d clk cycles", int'((spi_done_time - start) / clk_period));
+    // the window that the BIST power run averages over: from the accepted command to the last busy status
+    $display("FIGURE bist_start_ns %0d", longint'(start));
+    $display("FIGURE bist_end_ns %0d", longint'(busy_until));
     expect_value("STATUS after BIST", status, 64'(1 << STATUS_BIST_DONE));
     check_reg(REG_BIST_RESULT, 0, "BIST_RESULT");
   endtask

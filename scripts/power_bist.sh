@@ -1,0 +1,33 @@
+#!/usr/bin/env bash
+# Power and static drop of the memory BIST run, beside the workload's: the sign-off configuration
+# with its power workload moved to the BIST run's window, and only the power and ir checks.
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+config=${1:-signoff/pteropod_fes.toml}
+out=build/power_bist
+mkdir -p "$out"
+
+# the configuration, with its paths made absolute and the workload replaced
+python3 - "$config" "$out/config.toml" "$PWD" <<'PY'
+import re
+import sys
+
+source, target, root = sys.argv[1:]
+text = open(source).read()
+replacements = {
+    r'^include = "(.*)"': f'include = "{root}/\\1"',
+    r'^design = "(.*)"': f'design = "{root}/\\1"',
+    r'^workload = .*': 'workload = "test=bist"',
+    r'^from_ns = .*': 'from_ns = "bist_start_ns"',
+    r'^to_ns = .*': 'to_ns = "bist_end_ns"',
+}
+for pattern, replacement in replacements.items():
+    text, count = re.subn(pattern, replacement, text, flags=re.M)
+    if count != 1:
+        sys.exit(f"power_bist: '{pattern}' found {count} times in {source}")
+open(target, "w").write(text)
+PY
+
+signoff run "$out/config.toml" --only power,ir --out "$out/run" | tee "$out/run.log"
+grep -q "^PASS  power" "$out/run.log"
