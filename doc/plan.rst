@@ -363,3 +363,15 @@ at 6. ``TAPS`` = 2 comes nearest the plan and is the built value: 30,676 cells
 after synthesis and 35,409 placed, spare cells included. A lane then
 interpolates linearly between two samples, which is also the rule that
 calibration writes.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit 332c3e8: ``rtl/`` and ``design.json`` have not
+changed since. The first routed database's sign-off (runs/first_signoff.rst)
+called for no RTL change: the netlist proved equal to the synthesized one,
+structure and crossings passed, and every miss was in timing, electrical
+limits or configuration. Coverage stands at 99.0% of lines and 97.3% of
+branches, and the testbench passes on the RTL and on the synthesized
+netlist. A later RTL change needs a reason from a report, a review or a
+failing test, named in its commit and in the run record that follows it.

@@ -74,7 +74,16 @@ read_sdc $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-repair_timing_helper
+repair_timing_helper -setup
+
+# hold, without the output port
+# With both corners loaded, out_clk takes the slow corner's latency up to its divider at the fast
+# corner too, so out_* read a hold miss of 4.3 ns that sign-off, one corner at a time, does not see.
+# The repair stalled on it and added 1,946 delay cells elsewhere; the port is judged at sign-off.
+set output_port [get_ports {out_valid out_aperture out_data*}]
+set_false_path -hold -to $output_port
+repair_timing_helper -hold
+unset_path_exceptions -hold -to $output_port
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

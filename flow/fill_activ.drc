@@ -1,15 +1,12 @@
-# Activ and GatPoly fill inside the seal ring, with the kit's fill patterns (AFil, GFil).
-# Run as: klayout -b -r flow/fill_activ.drc -rd input=IN.gds -rd output=OUT.gds
-# The kit's own fill script sizes every Activ, GatPoly, Cont, well and implant shape of the flat
-# chip, which had not finished after half an hour, and a tiled copy of it took 48 minutes. Here
-# the keep-out is the outline of every placed cell (standard cells, fill and decap, macros, pads),
-# grown by 1.5 um, the largest spacing of AFil and GFil; only the top cell's own shapes lie outside
-# those outlines, and they are routing, vias and the outline.
 source($input)
 
 inside = input(39, 0).holes.sized(-2.0)
 raise "fill_activ: no seal ring (39/0)" if inside.is_empty?
 
+# keep-out
+# The kit's fill script sizes every device shape of the flat chip, which had not finished after
+# half an hour, and a tiled copy took 48 minutes. The outline of every placed cell, grown by 1.5 um
+# (the largest spacing of AFil and GFil), covers all of those shapes and takes a minute.
 cells = extent("sg13g2_*") + extent("RM_IHPSG13_*") + extent("bondpad*")
 raise "fill_activ: no placed cells" if cells.is_empty?
 keep_out = cells.sized(1.5, 1.5, "square_limit") + input(1, 23) + input(5, 23)

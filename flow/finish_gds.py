@@ -1,7 +1,3 @@
-"""Add the kit's seal ring to the top cell of the flow's GDS.
-
-Run as: klayout -n sg13g2 -zz -r flow/finish_gds.py -rd input=IN.gds -rd output=OUT.gds
-"""
 import re
 import pya
 

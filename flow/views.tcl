@@ -1,7 +1,5 @@
-# Hand-off views of the final database for one corner: parasitics and a Liberty timing model. The
-# typical session also writes the LEF abstract and the pinout. Each corner runs in a session of
-# its own, because with several corners loaded every view gets the slow corner's clock latency.
-# Environment: ODB, VIEWS (output folder), CORNER (slow, typ or fast).
+# One corner a session: with several corners loaded, every view gets the slow corner's clock
+# latency.
 set root [file dirname [file dirname [file normalize [info script]]]]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib

@@ -1,7 +1,4 @@
-# Clock insertion delay and skew over every sink of each tree at the slow corner, memory clock
-# pins included, and the memory clock pins against the registers that capture their data.
-# Usage: openroad -exit scripts/check_clock_tree.tcl, with ODB set to a database after clock
-# tree synthesis and, for a routed one, SPEF to its extracted parasitics.
+# limits, slow corner
 set insertion_limit 3.5
 set skew_limit 0.6
 set early_limit 0.3

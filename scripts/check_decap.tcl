@@ -1,7 +1,5 @@
-# No free gap of four sites or more in a row is left without decap. A gap is a run of sites that
-# holds no cell other than plain fill, outside macros and hard placement blockages (macro halos,
-# back strips), which no cell may use.
-# Usage: openroad -exit scripts/check_decap.tcl, with ODB set to a routed or final database.
+# A gap is a run of sites holding nothing but plain fill, outside macros and hard placement
+# blockages (macro halos, back strips), which no cell may use.
 set gap_limit 4
 
 proc fail { message } {

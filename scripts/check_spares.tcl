@@ -1,5 +1,3 @@
-# Every point of the core, macros included, lies within 200 um of a complete spare-cell cluster.
-# Usage: openroad -exit scripts/check_spares.tcl, with ODB set to a placed database.
 set limit 200.0
 set sample 5.0
 

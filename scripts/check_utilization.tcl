@@ -1,7 +1,4 @@
-# The core is square and sized at 52% starting utilization: the synthesized standard cells and
-# macros over the core area. The utilization of the placed and routed database is reported beside it.
-# Usage: openroad -exit scripts/check_utilization.tcl, with SYNTH_ODB set to the synthesized
-# database (1_synth.odb) and ODB to a floorplanned or later one.
+# starting utilization: synthesized standard cells and macros over the core area
 set utilization_limit 52.0
 
 proc fail { message } {

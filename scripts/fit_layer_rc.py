@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
-"""Fit wire resistance and capacitance per routing layer to extracted parasitics, and write the
-flow's layer file (flow/layer_rc.tcl).
-
-usage: fit_layer_rc.py DEF SLOW_SPEF FAST_SPEF OUTPUT RUN
-
-The routed length of each net on each layer comes from the DEF, its total capacitance and summed
-resistance from the SPEF; a least-squares fit over nets of 50 um or more gives one value a layer.
-Signal and clock wires get the length-weighted mean over their routing layers."""
+"""usage: fit_layer_rc.py DEF SLOW_SPEF FAST_SPEF OUTPUT RUN"""
 import re
 import sys
 
@@ -82,6 +75,8 @@ def extracted(path):
     return caps, resistance
 
 
+# A least-squares fit over nets of 50 um or more gives one value a layer; signal and clock wires
+# get the length-weighted mean over their routing layers.
 def fit(lengths, spef):
     caps, resistance = extracted(spef)
     rows, c, r = [], [], []

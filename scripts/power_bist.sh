@@ -1,6 +1,4 @@
 #!/usr/bin/env bash
-# Power and static drop of the memory BIST run, beside the workload's: the sign-off configuration
-# with its power workload moved to the BIST run's window, and only the power and ir checks.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -8,7 +6,8 @@ config=${1:-signoff/pteropod_fes.toml}
 out=build/power_bist
 mkdir -p "$out"
 
-# the configuration, with its paths made absolute and the workload replaced
+# the sign-off configuration, with its paths made absolute and the power workload moved to the
+# BIST run's window
 python3 - "$config" "$out/config.toml" "$PWD" <<'PY'
 import re
 import sys

@@ -99,14 +99,17 @@ stage = "layout"
 reason = "the scan flops and chains are added after synthesis; test_mode, an input of the RTL, selects the chain ends onto the output pads"
 
 # the peak workload: a receive window on both lanes, calibration on, the previous aperture draining
-# The grid is fed only at the core supply pads, at the rail on each pad's core side where the core ring
-# joins it (VDD on TopMetal2, VSS on TopMetal1), as placed by flow/pad_ring.tcl on the 2,613 um die.
 [power]
 workload = "test=workload"
 from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
-sources.VDD = [["TopMetal2", 289.0, 1361.0], ["TopMetal2", 1478.0, 2324.0], ["TopMetal2", 2324.0, 1392.0], ["TopMetal2", 1224.0, 289.0]]
-sources.VSS = [["TopMetal1", 309.0, 1251.0], ["TopMetal1", 1563.0, 2304.0], ["TopMetal1", 2304.0, 1220.0], ["TopMetal1", 1388.0, 309.0]]
+
+# The grid is fed only at the core supply pads. Each pad drives the pad ring's supply rail, which is
+# inside the pad cells, and the core ring's straps join that rail every 110 um or so: the sources
+# are the strap ends on either side of each pad, where the database's wiring begins (read from the
+# routed database; the rail's own resistance, about 0.1 ohm to each strap, is left out).
+sources.VDD = [["TopMetal2", 281.0, 1231.0], ["TopMetal2", 281.0, 1450.0], ["TopMetal2", 1372.0, 2332.0], ["TopMetal2", 1543.0, 2332.0], ["TopMetal2", 2332.0, 1286.0], ["TopMetal2", 2332.0, 1458.0], ["TopMetal2", 1111.5, 281.0], ["TopMetal2", 1276.5, 281.0]]
+sources.VSS = [["TopMetal2", 301.0, 1193.7], ["TopMetal2", 301.0, 1257.7], ["TopMetal2", 1468.0, 2312.0], ["TopMetal2", 1569.7, 2312.0], ["TopMetal2", 2312.0, 1140.7], ["TopMetal2", 2312.0, 1226.7], ["TopMetal2", 1325.7, 301.0], ["TopMetal2", 1394.7, 301.0]]
 
 # a fault in one bank's data path must show in memory BIST's result
 [[fault]]
