@@ -55,6 +55,7 @@ signoff: stamps
 	$(MAKE) gds views
 	status=0; \
 	signoff run signoff/pteropod_fes.toml || status=1; \
+	scripts/power_bist.sh || status=1; \
 	scripts/four_state_sim.sh || status=1; \
 	$(MAKE) scan-sim || status=1; \
 	openroad -no_init -no_splash -threads 4 -db $(RESULTS)/6_final.odb -exit scripts/check_scan.tcl || status=1; \

@@ -36,23 +36,36 @@ $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(ORFS) do-gds
 
-# Seal ring and fill go into the top cell of a copy of the flow's GDS: the kit's seal ring, then
-# the kit's metal fill, then Activ and GatPoly fill in tiles (flow/fill_activ.drc), since the kit's
-# own Activ fill of the flat chip did not finish in half an hour.
+# Seal ring and fill go into the top cell of a copy of the flow's GDS: the kit's seal ring and
+# TopMetal fill, then Metal1 to Metal5 (flow/fill_metal.drc) and Activ and GatPoly
+# (flow/fill_activ.drc) by the kit's rules, each layer in a process of its own, merged at the end.
 KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+FILL_LAYERS = metal1 metal2 metal3 metal4 metal5 activ
 
 gds: $(RESULTS)/pteropod_fes.gds
 
-$(RESULTS)/pteropod_fes.gds: $(RESULTS)/6_final.gds flow/finish_gds.py flow/fill_activ.drc
+$(RESULTS)/pteropod_fes.gds: $(RESULTS)/6_final.gds flow/finish_gds.py flow/fill_metal.drc flow/fill_activ.drc \
+  flow/merge_fill.py
 	mkdir -p $(BACKEND_LOGS)
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) $(KLAYOUT) -n sg13g2 -zz -r flow/finish_gds.py \
 	  -rd input=$< -rd output=$(RESULTS)/7_1_sealed.gds >$(BACKEND_LOGS)/7_1_seal.log 2>&1
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) $(KLAYOUT) -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/filler.py \
-	  -rd output_file=$(RESULTS)/7_2_metal_fill.gds -rd no_activ $(RESULTS)/7_1_sealed.gds \
-	  >$(BACKEND_LOGS)/7_2_metal_fill.log 2>&1
-	$(KLAYOUT) -b -r flow/fill_activ.drc -rd input=$(RESULTS)/7_2_metal_fill.gds \
-	  -rd output=$(RESULTS)/7_3_activ_fill.gds >$(BACKEND_LOGS)/7_3_activ_fill.log 2>&1
-	mv $(RESULTS)/7_3_activ_fill.gds $@
+	  -rd output_file=$(RESULTS)/7_2_top_metal_fill.gds -rd no_activ -rd no_metal $(RESULTS)/7_1_sealed.gds \
+	  >$(BACKEND_LOGS)/7_2_top_metal_fill.log 2>&1
+	for layer in $(FILL_LAYERS); do \
+	  case $$layer in \
+	    metal*) script="flow/fill_metal.drc -rd metal=$${layer#metal}" ;; \
+	    *) script=flow/fill_activ.drc ;; \
+	  esac; \
+	  $(KLAYOUT) -b -r $$script -rd input=$(RESULTS)/7_2_top_metal_fill.gds \
+	    -rd output=$(RESULTS)/7_3_fill_$$layer.gds >$(BACKEND_LOGS)/7_3_fill_$$layer.log 2>&1 & \
+	  jobs="$$jobs $$!"; \
+	done; \
+	status=0; for job in $$jobs; do wait $$job || status=1; done; exit $$status
+	$(KLAYOUT) -b -r flow/merge_fill.py -rd input=$(RESULTS)/7_2_top_metal_fill.gds \
+	  -rd fill="$(foreach layer,$(FILL_LAYERS),$(RESULTS)/7_3_fill_$(layer).gds)" -rd output=$@.tmp.gds \
+	  >$(BACKEND_LOGS)/7_4_merge_fill.log 2>&1
+	mv $@.tmp.gds $@
 
 # hand-off views: GDS, netlist, constraints of every mode, and for each corner its parasitics
 # and Liberty model; the LEF abstract and the pinout come with the typical corner

@@ -1,4 +1,6 @@
+# only the fill goes to the output, into a top cell of the input's name, for flow/merge_fill.py
 source($input)
+target($output, source.cell_name)
 
 inside = input(39, 0).holes.sized(-2.0)
 raise "fill_activ: no seal ring (39/0)" if inside.is_empty?
@@ -17,4 +19,3 @@ gatpoly_fill = fill_pattern("GatP_FILL_CELL").shape(5, 22, box(0, 0, 5, 1.4)).or
 region.fill(activ_fill, hstep(5.0, 2.5), vstep(0, 5.0))
 region.fill(gatpoly_fill, hstep(10.0, 0), vstep(5.0, 2.5))
 
-source.layout.write($output)

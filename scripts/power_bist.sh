@@ -14,9 +14,9 @@ import sys
 
 source, target, root = sys.argv[1:]
 text = open(source).read()
+for key in ("include", "design"):
+    text = re.sub(rf'^{key} = "([^/].*)"', rf'{key} = "{root}/\1"', text, flags=re.M)
 replacements = {
-    r'^include = "(.*)"': f'include = "{root}/\\1"',
-    r'^design = "(.*)"': f'design = "{root}/\\1"',
     r'^workload = .*': 'workload = "test=bist"',
     r'^from_ns = .*': 'from_ns = "bist_start_ns"',
     r'^to_ns = .*': 'to_ns = "bist_end_ns"',

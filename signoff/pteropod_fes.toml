@@ -4,14 +4,14 @@ design = "design.json"
 # a flat chip of some 50,000 cells, 11 macros and its pad ring
 patience = 4
 
-# the flow's results (ORFS, WORK_HOME = build/flow)
+# the flow's results (ORFS, WORK_HOME = build/flow); the GDS is the sealed and filled one
 [vars]
 results = "build/flow/results/ihp-sg13g2/pteropod_fes/base"
 
 [files]
 synth = "$results/1_2_yosys.v"
 odb = "$results/6_final.odb"
-gds = "$results/6_final.gds"
+gds = "$results/pteropod_fes.gds"
 
 # the kit's corners, with the pad ring's Liberty at the same core supply
 [[corner]]
