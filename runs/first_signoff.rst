@@ -76,6 +76,37 @@ signoff_before_routing):
    PASS  power        5 of 5 items passed
    ERROR ir           0 of 2 items passed
          error drop/VDD: power.sources: ['TopMetal2', 289.0, 1361.0] lies on no wire of VDD
+   PASS  lvs          25 of 25 items passed
+   PASS  routing      6 of 6 items passed
+   FAIL  drc          3 of 7 items passed
+         fail rule/M2Fil.h: 6 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00'
+         fail rule/M3Fil.h: 5 of '5.18. M3Fil.h: ...'
+         fail rule/M4Fil.h: 2 of '5.18. M4Fil.h: ...'
+         fail rule/M5Fil.h: 1 of '5.18. M5Fil.h: ...'
+
+The deck found nothing else: the seal ring, the Activ fill, the pad ring and
+the routing are clean. The drc check took 103 minutes and lvs 35, beside
+other runs on the machine.
+
+With the feed points moved (below), ``signoff run --only power,ir`` on the
+same database gave:
+
+.. code-block:: text
+
+   PASS  power        5 of 5 items passed
+   PASS  ir           2 of 2 items passed
+   figures: power_mw=106.58 (pad_power_mw 37.17, macro_power_mw 5.24, clock_power_mw 25.69), ir_drop_pct=0.98, ir_drop_mv=11.76
+
+and ``scripts/power_bist.sh`` (the ``bist`` run from 356.6 to 532.5 us):
+
+.. code-block:: text
+
+   PASS  power        5 of 5 items passed
+   PASS  ir           2 of 2 items passed
+   figures: power_mw=73.78 (pad_power_mw 7.56, macro_power_mw 15.39, clock_power_mw 25.86), ir_drop_pct=0.81, ir_drop_mv=9.73
+
+BIST draws 66 mW in the core against 69 mW for the workload: the five BIST
+groups keep it below the functional peak (review finding R10).
 
 Diagnosis
 ---------
@@ -142,6 +173,11 @@ The shared BIST address nets reach several banks; the flow repairs slew at
 the slow and fast corners only, and the pin limits of the memories are
 tighter at the typical corner (0.476 ns) than the slow corner's default.
 
+Metal density. The kit's fill script spaces 1 um squares 1.5 to 2 um apart
+on a fixed grid; routing over the logic leaves strips of 1.8 to 2.5 um
+between wires, and Metal2 is kept light by the global router's adjustment,
+so few squares fit there.
+
 ``ir``. The configured feed points were placed by the pad positions, not on
 the database's wiring: the core ring's straps meet the pad ring's supply
 rail every 110 um or so, and no strap ends at the centre of a supply pad.
@@ -161,4 +197,10 @@ Fixes
   sizing every device shape: one minute on this GDS instead of 48
   (5c170f8).
 - The power sources are the strap ends on either side of each supply pad,
-  read from this database.
+  read from this database (4aae3df).
+- ``flow/fill_metal.drc`` fills Metal1 to Metal5 with the kit's keep-outs,
+  the least fill spacing, bars along the routing direction and an origin
+  for each free strip. On this database the worst window reads 26.3% on
+  Metal2, 30.5% on Metal3 and 45.8% on Metal4 (measured by a script of
+  window areas, not by the deck). Each fill layer runs in a process of its
+  own: the GDS step took 9.5 minutes (0022dfb).

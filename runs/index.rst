@@ -88,3 +88,13 @@ Area is standard cells without fill, in um2.
      - 0 router markers before the failed repair
      - 
      - first_route
+   * - ``be``: ``base`` placement, back end of 4ba5fd0
+     - 4ac1a88 placement, 4ba5fd0 back end
+     - sealed and filled GDS, views, sign-off
+     - -2.339 func and mbist, slow, extracted
+     - -27.54
+     - -0.144 func, fast; -1.271 shift, slow (scan inputs)
+     - 0
+     - density only: Metal2 to Metal5 below 25% in 14 windows
+     - 674,770
+     - first_signoff
