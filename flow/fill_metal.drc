@@ -19,14 +19,18 @@ region = inside - keep_out
 # and an origin found for each strip bring the worst window to 26%. Each shape's footprint carries
 # half the spacing on every side, so shapes of every size keep it from each other.
 spacing = 0.42
+# On Metal4 and Metal5, open areas get squares 1.2 um apart (about 45% there), so that the layers
+# stay under the 60% of Mn.k over the whole chip: with 0.42 um they came to 66%, and with 1.2 to 57
+# and 54%.
+square_spacing = number >= 4 ? 1.2 : spacing
 bar_width, bar_height = direction == :v ? [1.0, 3.0] : [3.0, 1.0]
 square = fill_pattern("Met#{number}_M_FILL_CELL").shape(layer, 22, box(0, 0, 2.5, 2.5))
-  .origin(-spacing / 2, -spacing / 2).dim(2.5 + spacing, 2.5 + spacing)
+  .origin(-square_spacing / 2, -square_spacing / 2).dim(2.5 + square_spacing, 2.5 + square_spacing)
 bar = fill_pattern("Met#{number}_B_FILL_CELL").shape(layer, 22, box(0, 0, bar_width, bar_height))
   .origin(-spacing / 2, -spacing / 2).dim(bar_width + spacing, bar_height + spacing)
 small = fill_pattern("Met#{number}_S_FILL_CELL").shape(layer, 22, box(0, 0, 1.0, 1.0))
   .origin(-spacing / 2, -spacing / 2).dim(1.0 + spacing, 1.0 + spacing)
 
-left = region.fill_with_left(square, hstep(2.5 + spacing), vstep(2.5 + spacing))
+left = region.fill_with_left(square, hstep(2.5 + square_spacing), vstep(2.5 + square_spacing))
 left = left.fill_with_left(bar, hstep(bar_width + spacing), vstep(bar_height + spacing), multi_origin)
 left.fill(small, hstep(1.0 + spacing), vstep(1.0 + spacing), multi_origin)
