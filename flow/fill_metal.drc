@@ -15,10 +15,10 @@ region = inside - keep_out
 # squares, bars along the routing direction, and small squares
 # The kit's fill script spaces 1 um squares 1.5 to 2.0 um apart on a fixed grid, which left Metal2 to
 # Metal5 at 14 to 24% in 800 um windows over the logic, against the 25% of MxFil.h: routing leaves
-# strips of 1.8 to 2.5 um between wires there. Bars along the strips, the least spacing of MxFil.b,
+# strips of 1.8 to 2.5 um between wires there. Bars along the strips, about the least spacing of MxFil.b,
 # and an origin found for each strip bring the worst window to 26%. Each shape's footprint carries
 # half the spacing on every side, so shapes of every size keep it from each other.
-spacing = 0.42
+spacing = 0.44
 # On Metal4 and Metal5, open areas get squares 1.2 um apart (about 45% there), so that the layers
 # stay under the 60% of Mn.k over the whole chip: with 0.42 um they came to 66%, and with 1.2 to 57
 # and 54%.
