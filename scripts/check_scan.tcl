@@ -91,7 +91,18 @@ foreach inst [$block getInsts] {
   }
 }
 set scan_enable [[find_cell u_pad_scan_enable.u_cell] findITerm p2c]
-set falling_clock [[find_cell u_clock_control.u_clk_inverter.u_cell] findITerm Y]
+# The repair may replace the clock inverter by a larger one under a new name with the same prefix.
+set inverters {}
+foreach inst [$block getInsts] {
+  if {[string match {u_clock_control.u_clk_inverter.u_cell*} [$inst getName]]} {
+    lappend inverters $inst
+  }
+}
+if {[llength $inverters] != 1} {
+  fault "[llength $inverters] cells for the clock inverter u_clock_control.u_clk_inverter.u_cell, one expected"
+  set inverters [list [find_cell u_clock_control.u_clk_inverter.u_cell]]
+}
+set falling_clock [[lindex $inverters 0] findITerm Y]
 
 # trace each chain from its scan input pad to its output mux
 set lengths {}
