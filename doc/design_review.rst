@@ -65,7 +65,9 @@ First review
      - high
      - ADC corner 140 um, spine 140 um, east channel 40 um; the 1,890 um row
        sets the smallest core side; the output stage sits south of the array.
-     - floorplan run, the placement check in CI and the layout picture
+     - floorplan run, the placement check in CI and the layout picture;
+       both routed databases route with no overflow around the bank row
+       (runs/first_signoff.rst, runs/base_signoff.rst)
    * - R6
      - The select for a firing and its header check read the same entry 80 us
        apart, so an SPI write in between switches the catheter to one element
@@ -82,8 +84,11 @@ First review
      - medium
      - Whole-word writes with ``A_BM`` tied high, shared BIST pattern nets,
        one or two delay cells per functional pin budgeted in the channels.
-     - hold at both corners after clock tree synthesis, with the count of
-       hold cells in the run record (first full pass)
+     - hold at every corner on the routed databases, with the count of hold
+       cells: 2,347 delay cells on the first, and on ``base`` 2,584, with
+       the SRAM inputs passing hold there (runs/first_signoff.rst,
+       runs/base_signoff.rst); most of them serve misses that a two-corner
+       session misstates, which the ECO stage is to remove
    * - R8
      - At ``TAPS`` = 5 the tap width 36/5 is not whole.
      - medium
@@ -95,14 +100,18 @@ First review
      - medium
      - One shared 16-bit read bus; SPI register file beside the tables; west
        column fed through the ADC corner.
-     - global route with no overflow and the spine's congestion map in the
-       run record (first full pass)
+     - global route of ``base`` with no overflow on any layer, and the
+       spine's congestion map, 80 to 90% at its fullest
+       (doc/images/congestion_spine.png, runs/base_signoff.rst)
    * - R10
      - BIST on all 11 macros at once draws about three times the functional
        peak.
      - medium
      - Five BIST groups.
-     - power of the ``bist`` run beside the workload run (first full pass)
+     - power of the ``bist`` run beside the workload run
+       (``scripts/power_bist.sh``): 73.8 mW against 106.6 mW, 66 against
+       69 mW in the core, on the first routed database
+       (runs/first_signoff.rst)
 
 Second review
 -------------

@@ -98,3 +98,13 @@ Area is standard cells without fill, in um2.
      - density only: Metal2 to Metal5 below 25% in 14 windows
      - 674,770
      - first_signoff
+   * - ``base``, fitted wire parasitics
+     - 848a2c9
+     - sealed and filled GDS, views, sign-off checks but drc, lvs, routing, rtl
+     - -3.630 setup and -6.281 recovery, func and mbist, all behind ``rst_n``; every register path passes
+     - 
+     - -0.243 func, typical; -0.351 shift, slow (scan chain heads)
+     - 0
+     - not run; antenna check: 2 nets
+     - 685,337
+     - base_signoff

@@ -8,40 +8,44 @@ sends the aperture out depth-major as 16-bit samples on a forwarded 60 MHz
 clock. It drives the seven catheter select lines, calibrates its corrections
 in the background and is controlled over an SPI slave. The chip is one flat
 level, `pteropod_fes`, in IHP SG13G2 at 120 MHz, with 76 pads and 11 SRAM
-macros. It is not signed off.
+macros. It is not signed off: the open items are listed under Status.
 
-![placed chip](doc/images/placed.png)
+![routed chip](doc/images/routed.png)
 
-The placed chip (`make image-placed`, commit 4ac1a88): eight 512x64 banks
-in two columns in the north, the three 64x64 tables on the south edge, the
-logic between them, and the pad ring with the core clock pad at the east end
-of the south side.
+The routed chip with its seal ring and fill (`make image-routed`, run `base`
+of commit 848a2c9): eight 512x64 banks in two columns in the north, the three
+64x64 tables on the south edge, the logic between them, and the pad ring with
+the core clock pad at the east end of the south side. The placed chip is
+doc/images/placed.png (commit 4ac1a88).
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, every mode, slow corner | 0 ns or more | placed, ideal clocks: func and mbist -0.898 ns, all on the `out_*` ports, shift and capture +3.308 ns; after the clock tree: func and mbist +0.523 ns, shift and capture +0.414 ns | placement and clock tree `base` |
-| Hold, slow and fast | 0 ns or more | after the clock tree: fast +0.068 ns in every mode; slow +0.204 ns (func), -0.386 ns (shift and capture, the eight scan inputs) | clock tree `base` |
-| Clock insertion delay | 3.5 ns at most | `clk` 2.506 to 2.852 ns over 4,496 sinks, SRAM clock pins included | clock tree `base`, estimated wires |
-| Clock skew | 0.6 ns at most | `clk` 0.346 ns; `adc_clk` 0.186, `spi_sck` 0.012, `clk_div2` 0.062 ns | clock tree `base`, estimated wires |
-| Static IR drop at the simulated power | 1.6% at most | 0.26% (estimate from a resistive model of the grid) | plan, not measured |
+| Setup, every mode, slow corner | 0 ns or more | `base`, extracted: every register-to-register path passes in every mode; func and mbist miss only behind `rst_n`, setup -3.630 ns at one endpoint and recovery -6.281 ns at 80, from a chain of 11 delay cells on its trunk; shift and capture: recovery -0.071 ns at the `out_clk` register. `be`: -2.339 ns on overloaded long nets | `base` (runs/base_signoff.rst) |
+| Hold, every mode, slow, typical and fast | 0 ns or more | `base`: SRAM inputs pass at every corner; func and mbist -0.185 (slow), -0.243 (typical), -0.234 ns (fast) at the output formatter's `out_data` and `out_valid` registers, removal -0.037 ns (fast) at the `clk_div2` reset synchronizer; shift and capture -0.351 ns (slow) at five scan chain heads | `base` (runs/base_signoff.rst) |
+| Clock insertion delay | 3.5 ns at most | `clk` 2.508 to 3.330 ns over 4,496 sinks, SRAM clock pins included; `adc_clk` 1.461 to 1.626, `spi_sck` 1.867 to 1.886, `clk_div2` 0.700 to 0.792 ns (slow corner, extracted) | `base` (runs/base_signoff.rst), `make check-clock-tree` |
+| Clock skew | 0.6 ns at most | `clk` 0.821 ns, over the limit: the latest sinks are bank 2's read-data registers, on a tree net that reaches them 870 um from its buffer; `adc_clk` 0.165, `spi_sck` 0.019, `clk_div2` 0.092 ns | `base` (runs/base_signoff.rst), `make check-clock-tree` |
+| Slew and capacitance | Liberty's limits | `base`: pass at every corner (37 of 37 items); clock pins: 5 at 360 ps at the typical corner against 150, on the same tree net. `be`: 176 pins over slew and 38 over capacitance at the slow corner | `base` (runs/base_signoff.rst) |
+| Static IR drop at the simulated power | 1.6% at most | 0.98% (11.8 mV) at 106.6 mW, workload run | sign-off `ir` on `be` (runs/first_signoff.rst); `base`: 0.95% (11.4 mV) at 106.9 mW |
+| Power of the BIST run beside the workload | below the workload's peak (finding R10) | 73.8 mW against 106.6 mW; core 66 against 69 mW | `scripts/power_bist.sh` on `be` |
 | Frame marker to catheter select | 8 cycles at most | 6 cycles | testbench, all runs |
 | Aperture drain | 16,384 cycles at most | 16,384 cycles | testbench, all runs |
-| Spare-cell distance | 200 um at most | not measured on a routed database yet | |
-| Decap in free gaps of four sites or more | every gap | not measured on a routed database yet | |
-| DRC with density and antennas, LVS | no marker, no waiver | not run | |
-| Memory BIST on all 11 macros | passes on the final netlist | passes in RTL simulation (21,649 cycles) and on the synthesized netlist from four starts; final netlist not run | testbench `bist`, sign-off gatesim |
-| Size | about 31,000 cells, `TAPS` 2 to 6 | `TAPS` 2: 29,243 cells without buffers and ties (sign-off size), 35,409 placed | sign-off `size`, placement `base` |
-| Starting utilization | 52% | 54.3% (the bank row sets the core) | placement `base` |
-| Coverage | 90% of lines and branches | 99.0% and 97.3% | sign-off `coverage` |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 25 of 30 (open), 19 of 20 | sign-off `mutants` |
+| Spare-cell distance | 200 um at most | 186.9 um at most, 73 clusters | `base` (runs/base_signoff.rst), `make check-spares` |
+| Decap in free gaps of four sites or more | every gap | every gap; 98,744 decap cells, largest free gap 3 sites | `base` (runs/base_signoff.rst), `make check-decap` |
+| Global route overflow | none | 0 on every layer; spine map in doc/images/congestion_spine.png | global route of `base` |
+| DRC with density and antennas, LVS | no marker, no waiver | `be`: LVS passes; DRC finds only density markers, since fixed; the denser fill then gave global density and grid markers, since fixed (runs/first_signoff.rst); `base`: not run | sign-off `drc`, `lvs` |
+| Antennas | none | `base`: 2 nets over the rule (ratios 469 and 1212 against 200) at delay cells added after the diodes; `be`: none | `base` (runs/base_signoff.rst) |
+| Memory BIST on all 11 macros | passes on the final netlist | passes in RTL simulation and on the synthesized netlist from four starts; passes on the final netlist of `base`, every run from four starts (22 items) | testbench `bist`, sign-off `gatesim` |
+| Size | about 31,000 cells, `TAPS` 2 to 6 | `TAPS` 2: 29,243 cells without buffers and ties (sign-off size); 39,607 placed in `base`, 2,584 of them delay cells | sign-off `size`, `base` (runs/base_signoff.rst) |
+| Starting utilization | 52% | 54.3% (the bank row sets the core) | placement `base`, `make check-utilization` |
+| Coverage | 90% of lines and branches | 99.0% and 97.3% | sign-off `coverage`, in CI |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 25 of 30 (open), 19 of 20 | sign-off `mutants`, in CI |
 
 Figures from the testbench, coverage and mutants are from commit 332c3e8 and
-were repeated by CI on 4ac1a88; placement and clock-tree figures are from the
-`base` run of commit 4ac1a88, timed one corner a session with placement
-parasitics (runs/clock_tree.rst). The chip has one level, so its flat timing
-is the sign-off timing.
+were repeated by CI on 401ca29. `be` is the first routed database (placement
+of 4ac1a88, back end of 4ba5fd0), signed off in runs/first_signoff.rst.
+`base` is the flow of commit 848a2c9 with the fitted wire parasitics, routed to its sealed and filled GDS and views and checked by the sign-off checks listed in runs/base_signoff.rst; drc, lvs, routing and rtl were not run on it. The chip has one level, so its flat timing is the sign-off timing.
 
 ## Status
 
@@ -50,24 +54,35 @@ Closed:
 - specification (doc/interface.rst), plan (doc/plan.rst) and review table
   (doc/design_review.rst) with both review rounds
 - reference model and generated test cases, full RTL, the self-checking
-  testbench with eleven runs, all passing; coverage met
+  testbench with eleven runs, all passing; coverage met and checked in CI
+- RTL freeze, as of commit 332c3e8 (doc/plan.rst, RTL freeze): a later RTL
+  change needs a reason from a report, a review or a failing test
 - constraints for the four modes, `signoff --early` passing on the placed
   database, the floorplan and scan checks, and CI through placement
+- the chip routed to a sealed and filled GDS with hand-off views, twice
+  (`be`, `base` (runs/base_signoff.rst)); the wire parasitics that the flow estimates with are
+  fitted to the first extraction (flow/layer_rc.tcl)
 
 Open:
 
+- timing of `base` (signoff/pending): the `rst_n` delay chain (recovery and
+  one setup endpoint), hold at the output formatter's registers and at five
+  scan chain heads in shift, and removal at the `clk_div2` reset synchronizer;
+  the fixes are written down in runs/base_signoff.rst and go in by the ECO
+  stage on the routed database, which is not yet part of the flow
+- clock tree: `clk` skew 0.821 ns against 0.6 (the project's check) and clock
+  slew at 5 pins (sign-off `clocks`), both from one tree net
+- antennas: 2 nets of `base` (signoff/pending)
+- 2,584 delay cells, most of them for hold misses that a two-corner session
+  misstates (finding R7, runs/base_signoff.rst)
+- the whole `make signoff` has not run on `base`: drc, lvs, routing, rtl and
+  the project checks are left; on `be` the deck found only density markers,
+  and the denser fill that replaced the kit's then gave global density and
+  off-grid markers, which the present scripts address but which have not been
+  through the deck again (runs/first_signoff.rst)
+- the sign-off record of figures (runs/signoff.csv) awaits a whole run
 - mutants: 25 of 30 caught, 26 needed; the five survivors change no pin
   under the specification's rules (runs/mutants.rst, signoff/pending)
-- the placed `out_*` port paths fail with ideal clocks, by construction of the
-  forwarded clock; they pass once the tree is built
-- hold of the eight scan inputs at the slow corner in shift and capture
-  (-0.386 ns): the flow's SDC now gives the repair these paths, not yet run
-  through the clock tree (runs/clock_tree.rst)
-- routing: the first detailed route converged to no violation but its antenna
-  repair found no room for 107 diodes beside the decap and stopped, so there is
-  no routed database, sealed GDS, hand-off view or whole sign-off run yet
-  (runs/first_route.rst)
-- RTL freeze is not declared
 
 ## Documents
 
@@ -94,10 +109,12 @@ make ci
 ```
 
 runs the reference model's self-test, `signoff run signoff/pteropod_fes.toml
---only lock,design,bench,mutants`, the four-state simulation, the flow through
-placement, `signoff run --early` on the placed database, and the floorplan and
-scan checks, and ends with a line counting the steps that passed and failed.
-CI calls it from `.ci/run`. It took 21 to 22 minutes from a clean clone.
+--only lock,design,bench,coverage,mutants`, the four-state simulation, the
+flow through placement on 8 threads, `signoff run --early` on the placed
+database, and the floorplan and scan checks, and ends with a line counting the
+steps that passed and failed. CI calls it from `.ci/run`. From a clean clone
+of commit 401ca29 with an empty `HOME` it gave `7 passed, 0 failed`, beside a
+detailed route on the same machine.
 
 ## Build
 
@@ -106,7 +123,9 @@ CI calls it from `.ci/run`. It took 21 to 22 minutes from a clean clone.
 | `make synth`, `make floorplan`, `make place` | the flow's databases under `build/flow` |
 | `make cts`, `make route`, `make final`, `make gds` | clock tree, routing, final database, sealed and filled GDS |
 | `make views` | GDS, LEF, Liberty, netlist, SPEF, SDC and pinout for integration |
-| `make signoff` | the chip rebuilt to GDS, the whole sign-off and the project's own checks |
+| `make signoff` | the chip rebuilt to GDS and views, the whole sign-off, the BIST power run (`scripts/power_bist.sh`) and the project's own checks |
+| `make check-spares`, `check-decap`, `check-utilization`, `check-clock-tree`, `scan-sim` | the project's own checks on the final database |
+| `make image-routed` | the layout picture from the sealed GDS |
 | `make cases` | tests/cases regenerated from the reference model |
 | `make taps-sweep` | lint and synthesis of a lane at every `TAPS` from 2 to 6 |
 
