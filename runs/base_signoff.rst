@@ -86,6 +86,11 @@ structure,placement,antenna,parasitics,equiv,corners,crossings,grid,macros,excep
    PASS  ir           2 of 2 items passed
    figures: placed_cells=39607 cell_area_um2=6.8534e+05 power_mw=106.92 ir_drop_pct=0.947 ir_drop_mv=11.368 setup_slack_ns=-6.2809 hold_slack_ns=-0.35149
 
+``scripts/power_bist.sh`` on this database (the ``bist`` run from 356.6 to
+532.5 us): ``PASS power``, ``PASS ir``, ``power_mw=73.8`` (macro_power_mw
+15.39, pad_power_mw 7.59), ``ir_drop_pct=0.78``, against 106.9 mW for the
+workload (finding R10).
+
 The final netlist passes every testbench run from four starts, memory BIST
 on all 11 macros included. With the rows of signoff/pending, ``signoff run
 --only antenna,slack,clocks`` reads antenna and clocks as OPEN.

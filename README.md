@@ -28,7 +28,7 @@ doc/images/placed.png (commit 4ac1a88).
 | Clock skew | 0.6 ns at most | `clk` 0.821 ns, over the limit: the latest sinks are bank 2's read-data registers, on a tree net that reaches them 870 um from its buffer; `adc_clk` 0.165, `spi_sck` 0.019, `clk_div2` 0.092 ns | `base` (runs/base_signoff.rst), `make check-clock-tree` |
 | Slew and capacitance | Liberty's limits | `base`: pass at every corner (37 of 37 items); clock pins: 5 at 360 ps at the typical corner against 150, on the same tree net. `be`: 176 pins over slew and 38 over capacitance at the slow corner | `base` (runs/base_signoff.rst) |
 | Static IR drop at the simulated power | 1.6% at most | 0.98% (11.8 mV) at 106.6 mW, workload run | sign-off `ir` on `be` (runs/first_signoff.rst); `base`: 0.95% (11.4 mV) at 106.9 mW |
-| Power of the BIST run beside the workload | below the workload's peak (finding R10) | 73.8 mW against 106.6 mW; core 66 against 69 mW | `scripts/power_bist.sh` on `be` |
+| Power of the BIST run beside the workload | below the workload's peak (finding R10) | `base`: 73.8 mW against 106.9 mW, drop 0.78%; `be`: 73.8 against 106.6 mW, core 66 against 69 mW | `scripts/power_bist.sh` on `base` and `be` |
 | Frame marker to catheter select | 8 cycles at most | 6 cycles | testbench, all runs |
 | Aperture drain | 16,384 cycles at most | 16,384 cycles | testbench, all runs |
 | Spare-cell distance | 200 um at most | 186.9 um at most, 73 clusters | `base` (runs/base_signoff.rst), `make check-spares` |
@@ -43,7 +43,7 @@ doc/images/placed.png (commit 4ac1a88).
 | Mutants caught | 26 of 30, 14 of 20 in control logic | 25 of 30 (open), 19 of 20 | sign-off `mutants`, in CI |
 
 Figures from the testbench, coverage and mutants are from commit 332c3e8 and
-were repeated by CI on 401ca29. `be` is the first routed database (placement
+were repeated by CI on 2e68311. `be` is the first routed database (placement
 of 4ac1a88, back end of 4ba5fd0), signed off in runs/first_signoff.rst.
 `base` is the flow of commit 848a2c9 with the fitted wire parasitics, routed to its sealed and filled GDS and views and checked by the sign-off checks listed in runs/base_signoff.rst; drc, lvs, routing and rtl were not run on it. The chip has one level, so its flat timing is the sign-off timing.
 
@@ -113,7 +113,7 @@ runs the reference model's self-test, `signoff run signoff/pteropod_fes.toml
 flow through placement on 8 threads, `signoff run --early` on the placed
 database, and the floorplan and scan checks, and ends with a line counting the
 steps that passed and failed. CI calls it from `.ci/run`. From a clean clone
-of commit 401ca29 with an empty `HOME` it gave `7 passed, 0 failed`, beside a
+of commit 2e68311 with an empty `HOME` it gave `7 passed, 0 failed`, beside a
 detailed route on the same machine.
 
 ## Build
