@@ -38,13 +38,13 @@ doc/images/placed.png (commit 4ac1a88).
 | Antennas | none | `base`: 2 nets over the rule (ratios 469 and 1212 against 200) at delay cells added after the diodes; `be`: none | `base` (runs/base_signoff.rst) |
 | Memory BIST on all 11 macros | passes on the final netlist | passes in RTL simulation and on the synthesized netlist from four starts; passes on the final netlist of `base`, every run from four starts (22 items) | testbench `bist`, sign-off `gatesim` |
 | Size | about 31,000 cells, `TAPS` 2 to 6 | `TAPS` 2: 29,243 cells without buffers and ties (sign-off size); 39,607 placed in `base`, 2,584 of them delay cells | sign-off `size`, `base` (runs/base_signoff.rst) |
-| Starting utilization | 52% | 54.3% (the bank row sets the core) | placement `base`, `make check-utilization` |
+| Starting utilization | 52% | 50.9%: synthesized cells and macros over the core, which the bank row sets; 57.1% in the final database | `base` (runs/base_signoff.rst), `make check-utilization` |
 | Coverage | 90% of lines and branches | 99.0% and 97.3% | sign-off `coverage`, in CI |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | 25 of 30 (open), 19 of 20 | sign-off `mutants`, in CI |
 
 Figures from the testbench, coverage and mutants are from commit 332c3e8 and
 were repeated by CI on 2e68311. `be` is the first routed database (placement
-of 4ac1a88, back end of 4ba5fd0), signed off in runs/first_signoff.rst.
+of 4ac1a88, back end of 4ba5fd0), whose sign-off run is runs/first_signoff.rst.
 `base` is the flow of commit 848a2c9 with the fitted wire parasitics, routed to its sealed and filled GDS and views and checked by the sign-off checks listed in runs/base_signoff.rst; drc, lvs, routing and rtl were not run on it. The chip has one level, so its flat timing is the sign-off timing.
 
 ## Status
