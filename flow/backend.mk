@@ -94,3 +94,5 @@ check-utilization: $(RESULTS)/6_final.odb
 check-clock-tree: views
 	ODB=$(RESULTS)/6_final.odb SPEF=$(VIEWS)/pteropod_fes_slow.spef $(OPENROAD) -no_init -threads 4 -exit \
 	  scripts/check_clock_tree.tcl
+
+include flow/eco.mk

@@ -108,3 +108,13 @@ Area is standard cells without fill, in um2.
      - not run; antenna check: 2 nets
      - 685,337
      - base_signoff
+   * - ``eco_dev``: ECO on a copy of ``be``
+     - earlier form of ``flow/eco.tcl``
+     - ECO routed, final report and GDS
+     - -0.195 func, slow
+     - 
+     - -0.280 shift, slow; +0.017 fast
+     - 
+     - not run; router 0 markers, antennas 0
+     - 
+     - eco_first

@@ -69,7 +69,10 @@ Open:
   one setup endpoint), hold at the output formatter's registers and at five
   scan chain heads in shift, and removal at the `clk_div2` reset synchronizer;
   the fixes are written down in runs/base_signoff.rst and go in by the ECO
-  stage on the routed database, which is not yet part of the flow
+  stage on the routed database (`make eco`), which has run once, on a copy
+  of `be`, in an earlier form: setup -2.339 to -0.195 ns, slew and
+  capacitance misses 176 and 38 to 0 and 2 (runs/eco_first.rst); it has not
+  run on `base`
 - clock tree: `clk` skew 0.821 ns against 0.6 (the project's check) and clock
   slew at 5 pins (sign-off `clocks`), both from one tree net
 - antennas: 2 nets of `base` (signoff/pending)
@@ -126,6 +129,7 @@ detailed route on the same machine.
 | `make signoff` | the chip rebuilt to GDS and views, the whole sign-off, the BIST power run (`scripts/power_bist.sh`) and the project's own checks |
 | `make check-spares`, `check-decap`, `check-utilization`, `check-clock-tree`, `scan-sim` | the project's own checks on the final database |
 | `make image-routed` | the layout picture from the sealed GDS |
+| `make eco` | the ECO stage on the final database, into the variant `FLOW_VARIANT_eco` |
 | `make cases` | tests/cases regenerated from the reference model |
 | `make taps-sweep` | lint and synthesis of a lane at every `TAPS` from 2 to 6 |
 
