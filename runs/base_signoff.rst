@@ -123,7 +123,13 @@ the tree was built so was not traced in this session. The clock tree of the
 4ac1a88 placement read 0.346 ns of skew with estimated wires
 (runs/clock_tree.rst).
 
-Not run on this database in this session: the drc, lvs, routing, rtl,
+``signoff run --only lvs`` on its sealed and filled GDS:
+
+.. code-block:: text
+
+   PASS  lvs          25 of 25 items passed, 1928 s
+
+Not run on this database in this session: the drc, routing, rtl,
 function and project checks of the whole sign-off (``make signoff``), for
 want of time; the drc deck alone took 100 minutes on the first database. The
 fill that this GDS carries has not been through the deck; on the first

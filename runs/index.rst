@@ -100,12 +100,12 @@ Area is standard cells without fill, in um2.
      - first_signoff
    * - ``base``, fitted wire parasitics
      - 848a2c9
-     - sealed and filled GDS, views, sign-off checks but drc, lvs, routing, rtl
+     - sealed and filled GDS, views, sign-off checks but drc, routing, rtl
      - -3.630 setup and -6.281 recovery, func and mbist, all behind ``rst_n``; every register path passes
      - 
      - -0.243 func, typical; -0.351 shift, slow (scan chain heads)
      - 0
-     - not run; antenna check: 2 nets
+     - LVS passes, DRC not run; antenna check: 2 nets
      - 685,337
      - base_signoff
    * - ``eco_dev``: ECO on a copy of ``be``

@@ -34,7 +34,7 @@ doc/images/placed.png (commit 4ac1a88).
 | Spare-cell distance | 200 um at most | 186.9 um at most, 73 clusters | `base` (runs/base_signoff.rst), `make check-spares` |
 | Decap in free gaps of four sites or more | every gap | every gap; 98,744 decap cells, largest free gap 3 sites | `base` (runs/base_signoff.rst), `make check-decap` |
 | Global route overflow | none | 0 on every layer; spine map in doc/images/congestion_spine.png | global route of `base` |
-| DRC with density and antennas, LVS | no marker, no waiver | `be`: LVS passes; DRC finds only density markers, since fixed; the denser fill then gave global density and grid markers, since fixed (runs/first_signoff.rst); `base`: not run | sign-off `drc`, `lvs` |
+| DRC with density and antennas, LVS | no marker, no waiver | `be`: LVS passes; DRC finds only density markers, since fixed; the denser fill then gave global density and grid markers, since fixed (runs/first_signoff.rst); `base`: LVS passes (25 of 25 items) on the sealed and filled GDS, DRC not run | sign-off `drc`, `lvs` |
 | Antennas | none | `base`: 2 nets over the rule (ratios 469 and 1212 against 200) at delay cells added after the diodes; `be`: none | `base` (runs/base_signoff.rst) |
 | Memory BIST on all 11 macros | passes on the final netlist | passes in RTL simulation and on the synthesized netlist from four starts; passes on the final netlist of `base`, every run from four starts (22 items) | testbench `bist`, sign-off `gatesim` |
 | Size | about 31,000 cells, `TAPS` 2 to 6 | `TAPS` 2: 29,243 cells without buffers and ties (sign-off size); 39,607 placed in `base`, 2,584 of them delay cells | sign-off `size`, `base` (runs/base_signoff.rst) |
@@ -45,7 +45,7 @@ doc/images/placed.png (commit 4ac1a88).
 Figures from the testbench, coverage and mutants are from commit 332c3e8 and
 were repeated by CI on 2e68311. `be` is the first routed database (placement
 of 4ac1a88, back end of 4ba5fd0), whose sign-off run is runs/first_signoff.rst.
-`base` is the flow of commit 848a2c9 with the fitted wire parasitics, routed to its sealed and filled GDS and views and checked by the sign-off checks listed in runs/base_signoff.rst; drc, lvs, routing and rtl were not run on it. The chip has one level, so its flat timing is the sign-off timing.
+`base` is the flow of commit 848a2c9 with the fitted wire parasitics, routed to its sealed and filled GDS and views and checked by the sign-off checks listed in runs/base_signoff.rst; `signoff run --only lvs` passed on it; drc, routing and rtl were not run on it. The chip has one level, so its flat timing is the sign-off timing.
 
 ## Status
 
@@ -78,8 +78,8 @@ Open:
 - antennas: 2 nets of `base` (signoff/pending)
 - 2,584 delay cells, most of them for hold misses that a two-corner session
   misstates (finding R7, runs/base_signoff.rst)
-- the whole `make signoff` has not run on `base`: drc, lvs, routing, rtl and
-  the project checks are left; on `be` the deck found only density markers,
+- the whole `make signoff` has not run on `base`: LVS passes, and drc,
+  routing, rtl and the project checks are left; on `be` the deck found only density markers,
   and the denser fill that replaced the kit's then gave global density and
   off-grid markers, which the present scripts address but which have not been
   through the deck again (runs/first_signoff.rst)
