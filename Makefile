@@ -49,12 +49,15 @@ scan-sim: $(RESULTS)/6_final.odb
 	python3 scripts/scan_shift_sim.py $(RESULTS)/6_final.v \
 	  $(WORK_HOME)/reports/ihp-sg13g2/pteropod_fes/$(FLOW_VARIANT)/scan_chains.txt --out build/scan_sim
 
+# SIGNOFF_ARGS passes options to the sign-off command, such as --record or -j.
+SIGNOFF_ARGS ?=
+
 # The whole sign-off: the chip rebuilt to its sealed GDS and views, the sign-off command, then the
 # project's own checks. Every step runs even when one before it fails, and the target fails at the end.
 signoff: stamps
 	$(MAKE) gds views
 	status=0; \
-	signoff run signoff/pteropod_fes.toml || status=1; \
+	signoff run $(SIGNOFF_ARGS) signoff/pteropod_fes.toml || status=1; \
 	scripts/power_bist.sh || status=1; \
 	scripts/four_state_sim.sh || status=1; \
 	$(MAKE) scan-sim || status=1; \
