@@ -52,17 +52,24 @@ scan-sim: $(RESULTS)/6_final.odb
 # SIGNOFF_ARGS passes options to the sign-off command, such as --record or -j.
 SIGNOFF_ARGS ?=
 
-# The whole sign-off: the chip rebuilt to its sealed GDS and views, the sign-off command, then the
-# project's own checks. Every step runs even when one before it fails, and the target fails at the end.
+# The whole sign-off: the chip rebuilt to its routed database, the ECO on it (flow/eco.mk), the
+# ECO variant's sealed GDS and views, the sign-off command (signoff/pteropod_fes.toml reads the
+# ECO variant), then the project's own checks. Every step runs even when one before it fails, and
+# the target fails at the end.
+FINAL_VARIANT = $(FLOW_VARIANT)_eco
+FINAL_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/pteropod_fes/$(FINAL_VARIANT)
+
 signoff: stamps
-	$(MAKE) gds views
+	$(MAKE) eco
+	$(MAKE) FLOW_VARIANT=$(FINAL_VARIANT) gds views
 	status=0; \
 	signoff run $(SIGNOFF_ARGS) signoff/pteropod_fes.toml || status=1; \
 	scripts/power_bist.sh || status=1; \
 	scripts/four_state_sim.sh || status=1; \
-	$(MAKE) scan-sim || status=1; \
-	openroad -no_init -no_splash -threads 4 -db $(RESULTS)/6_final.odb -exit scripts/check_scan.tcl || status=1; \
-	$(MAKE) checks || status=1; \
+	$(MAKE) FLOW_VARIANT=$(FINAL_VARIANT) scan-sim || status=1; \
+	openroad -no_init -no_splash -threads 4 -db $(FINAL_RESULTS)/6_final.odb -exit scripts/check_scan.tcl \
+	  || status=1; \
+	$(MAKE) FLOW_VARIANT=$(FINAL_VARIANT) checks || status=1; \
 	exit $$status
 
 # the layout picture of the README, from the placed database or, once it exists, the sealed GDS

@@ -30,8 +30,10 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb flow/decap.tcl
 # final database and the flow's GDS
 final: $(RESULTS)/6_final.odb
 
+ifeq ($(filter %_eco,$(FLOW_VARIANT)),)
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 	$(ORFS) do-final
+endif
 
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(ORFS) do-gds

@@ -1,0 +1,182 @@
+# Edits of a routed database for the ECO stage (flow/eco.tcl) and for its timing forecast
+# (scripts/eco_forecast.tcl). An edit list (eco/*.tcl) calls these procedures; each records the
+# nets whose pins it changed, which the ECO stage then routes again.
+namespace eval eco {
+  variable changed {}
+  variable serial 0
+  variable log {}
+
+  proc note { text } {
+    variable log
+    lappend log $text
+    puts "eco: $text"
+  }
+
+  proc block {} {
+    return [ord::get_db_block]
+  }
+
+  # Names from the timer write brackets plain, where the database escapes them.
+  proc find_inst { name } {
+    set inst [[block] findInst $name]
+    if { $inst == "NULL" } {
+      set inst [[block] findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if { $inst == "NULL" } {
+      error "eco: no instance $name"
+    }
+    return $inst
+  }
+
+  # an instance pin given as INSTANCE/PIN
+  proc find_iterm { pin } {
+    set slash [string last / $pin]
+    set inst [find_inst [string range $pin 0 [expr {$slash - 1}]]]
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if { $iterm == "NULL" } {
+      error "eco: no pin $pin"
+    }
+    return $iterm
+  }
+
+  proc driver { net } {
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        return [$iterm getInst]
+      }
+    }
+    error "eco: [$net getName] has no driver"
+  }
+
+  # A net to be changed loses its wires first, since the incremental global router cannot follow
+  # an edit of a routed net (GRT-0703); it is routed again with the others.
+  proc mark { net } {
+    variable changed
+    if { $net != "NULL" && ![$net isSpecial] } {
+      dict set changed [$net getName] 1
+      if { [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+
+  proc mark_inst { inst } {
+    foreach iterm [$inst getITerms] {
+      mark [$iterm getNet]
+    }
+  }
+
+  # Delay cells that hold repair strung on a net, taken out: the loads of each cell's output net go
+  # to its input net. The resizer's remove_buffers stops on a routed design with the incremental
+  # global router running (GRT-0703), so the database is edited directly.
+  proc remove_delay_cells { names } {
+    if { [llength $names] == 0 } {
+      error "eco: remove_delay_cells without names"
+    }
+    foreach name $names {
+      set inst [find_inst $name]
+      if { ![string match sg13g2_dlygate* [[$inst getMaster] getName]] } {
+        error "eco: $name is no delay cell"
+      }
+      set input [[$inst findITerm A] getNet]
+      set output [[$inst findITerm X] getNet]
+      if { [llength [$output getBTerms]] > 0 } {
+        error "eco: $name drives a port"
+      }
+      mark $input
+      mark $output
+      foreach iterm [$output getITerms] {
+        if { [$iterm getInst] != $inst } {
+          $iterm disconnect
+          $iterm connect $input
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+    }
+    note "removed [llength $names] delay cells: $names"
+  }
+
+  # Cells put in front of pins of one net, in order from the driver: those pins alone get their
+  # delay. Each cell starts on the first pin; the legalizer moves it into a free place.
+  proc delay_pins { pins cells } {
+    variable serial
+    set loads {}
+    foreach pin $pins {
+      lappend loads [find_iterm $pin]
+    }
+    set net [[lindex $loads 0] getNet]
+    foreach iterm $loads {
+      if { [$iterm getNet] != $net } {
+        error "eco: $pins are not on one net"
+      }
+    }
+    lassign [[lindex $loads 0] getAvgXY] found x y
+    if { !$found } {
+      lassign [[[lindex $loads 0] getInst] getLocation] x y
+    }
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    set load_pins [get_pins $pins]
+    set first [lindex $loads 0]
+    mark $net
+    foreach cell [lreverse $cells] {
+      insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -load_pins $load_pins \
+        -location $location -buffer_name eco_delay_[incr serial] -net_name eco_delay_net
+      mark $net
+      # the inserted cell drives the first pin's net now; it takes the next cell's output
+      set buffer [driver [$first getNet]]
+      if { [[$buffer getMaster] getName] != $cell || ![string match eco_delay_* [$buffer getName]] } {
+        error "eco: no $cell in front of $pins"
+      }
+      mark [$first getNet]
+      set first [$buffer findITerm A]
+      set net [$first getNet]
+      set load_pins [get_pins [$buffer getName]/A]
+    }
+    note "delay $cells in front of $pins"
+  }
+
+  # A buffer at a point, which takes over some loads of a net.
+  proc buffer_loads { net_name cell x y loads } {
+    variable serial
+    set net [[block] findNet $net_name]
+    if { $net == "NULL" } {
+      error "eco: no net $net_name"
+    }
+    set pins {}
+    foreach load $loads {
+      find_iterm $load
+      lappend pins [get_pins $load]
+    }
+    mark $net
+    insert_buffer -buffer_cell $cell -net [get_nets $net_name] -load_pins $pins -location [list $x $y] \
+      -buffer_name eco_buffer_[incr serial] -net_name eco_buffer_net
+    set new [[find_iterm [lindex $loads 0]] getNet]
+    if { $new == $net } {
+      error "eco: no buffer in front of $loads"
+    }
+    $new setSigType [$net getSigType]
+    mark $net
+    mark $new
+    note "$cell at ($x, $y) drives [llength $loads] loads of $net_name"
+  }
+
+  # A diode beside an input pin, on its net.
+  proc diode_at { pin } {
+    variable serial
+    set iterm [find_iterm $pin]
+    set inst [$iterm getInst]
+    set master [[ord::get_db] findMaster sg13g2_antennanp]
+    mark [$iterm getNet]
+    set diode [odb::dbInst_create [block] $master eco_diode_[incr serial]]
+    lassign [$iterm getAvgXY] found x y
+    if { !$found } {
+      lassign [$inst getLocation] x y
+    }
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect [$iterm getNet]
+    mark [$iterm getNet]
+    note "diode [$diode getName] at $pin on [[$iterm getNet] getName]"
+  }
+}
