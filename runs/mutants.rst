@@ -69,3 +69,6 @@ pins under the specification's rules, so the check stays open in
 signoff/pending. Mutant 22 shows that the formatter keeps a first-slot flag
 for every FIFO entry where one would do. This is listed as a weakness of the
 RTL and was not changed for the sake of the score.
+
+The whole sign-off run of runs/signoff_whole_base.rst drew the same changes
+and left the same survivors; it numbers the SPI command toggle 9.
