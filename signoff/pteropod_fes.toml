@@ -4,9 +4,10 @@ design = "design.json"
 # a flat chip of some 50,000 cells, 11 macros and its pad ring
 patience = 4
 
-# the flow's results (ORFS, WORK_HOME = build/flow); the GDS is the sealed and filled one
+# the ECO variant of the flow's results (ORFS, WORK_HOME = build/flow; flow/eco.mk); the GDS is the
+# sealed and filled one
 [vars]
-results = "build/flow/results/ihp-sg13g2/pteropod_fes/base"
+results = "build/flow/results/ihp-sg13g2/pteropod_fes/base_eco"
 
 [files]
 synth = "$results/1_2_yosys.v"
