@@ -118,3 +118,23 @@ Area is standard cells without fill, in um2.
      - not run; router 0 markers, antennas 0
      - 
      - eco_first
+   * - ``base``, whole ``make signoff``
+     - 2420853 (database of 848a2c9)
+     - every sign-off check and the project's checks
+     - -6.281 recovery, func and mbist
+     - 
+     - -0.351 shift, slow
+     - 0
+     - DRC passes, LVS passes; antenna check: 2 nets
+     - 685,337
+     - signoff_whole_base
+   * - ``base_eco``: ECO by edit list on ``base``
+     - 52df504
+     - ECO routed, final report, sealed and filled GDS, views
+     - +0.193, every mode; recovery and removal met
+     - 0
+     - -0.025 fast (bank 2 inputs); -0.077 shift, slow (one scan head)
+     - 
+     - antenna check: 2 nets
+     - 
+     - eco_base

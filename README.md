@@ -12,21 +12,22 @@ macros. It is not signed off: the open items are listed under Status.
 
 ![routed chip](doc/images/routed.png)
 
-The routed chip with its seal ring and fill (`make image-routed`, run `base`
-of commit 848a2c9): eight 512x64 banks in two columns in the north, the three
-64x64 tables on the south edge, the logic between them, and the pad ring with
-the core clock pad at the east end of the south side. The placed chip is
-doc/images/placed.png (commit 4ac1a88).
+The routed chip with its seal ring and fill (`make image-routed
+FLOW_VARIANT=base_eco`, the ECO variant `base_eco` of commit 52df504): eight
+512x64 banks in two columns in the north, the three 64x64 tables on the south
+edge, the logic between them, and the pad ring with the core clock pad at the
+east end of the south side. The placed chip is doc/images/placed.png (commit
+4ac1a88).
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, every mode, slow corner | 0 ns or more | `base`, extracted: every register-to-register path passes in every mode; func and mbist miss only behind `rst_n`, setup -3.630 ns at one endpoint and recovery -6.281 ns at 80, from a chain of 11 delay cells on its trunk; shift and capture: recovery -0.071 ns at the `out_clk` register. `be`: -2.339 ns on overloaded long nets | `base` (runs/base_signoff.rst) |
-| Hold, every mode, slow, typical and fast | 0 ns or more | `base`: SRAM inputs pass at every corner; func and mbist -0.185 (slow), -0.243 (typical), -0.234 ns (fast) at the output formatter's `out_data` and `out_valid` registers, removal -0.037 ns (fast) at the `clk_div2` reset synchronizer; shift and capture -0.351 ns (slow) at five scan chain heads | `base` (runs/base_signoff.rst) |
+| Setup, every mode, slow corner | 0 ns or more | `base_eco`: +0.193 ns, recovery and removal met in every mode at every corner. `base`: -6.281 ns (recovery behind a chain of 11 delay cells on the `rst_n` trunk), removed by the ECO | `base_eco` (runs/eco_base.rst), `base` (runs/signoff_whole_base.rst) |
+| Hold, every mode, slow, typical and fast | 0 ns or more | `base_eco`: -0.025 ns at the fast corner at 8 data inputs of bank 2 (every mode), -0.077 ns at the slow corner at one scan chain head in shift and capture; met elsewhere. `base`: -0.351 ns (slow, scan heads), -0.243 ns (typical, output formatter) | `base_eco` (runs/eco_base.rst) |
 | Clock insertion delay | 3.5 ns at most | `clk` 2.508 to 3.330 ns over 4,496 sinks, SRAM clock pins included; `adc_clk` 1.461 to 1.626, `spi_sck` 1.867 to 1.886, `clk_div2` 0.700 to 0.792 ns (slow corner, extracted) | `base` (runs/base_signoff.rst), `make check-clock-tree` |
 | Clock skew | 0.6 ns at most | `clk` 0.821 ns, over the limit: the latest sinks are bank 2's read-data registers, on a tree net that reaches them 870 um from its buffer; `adc_clk` 0.165, `spi_sck` 0.019, `clk_div2` 0.092 ns | `base` (runs/base_signoff.rst), `make check-clock-tree` |
-| Slew and capacitance | Liberty's limits | `base`: pass at every corner (37 of 37 items); clock pins: 5 at 360 ps at the typical corner against 150, on the same tree net. `be`: 176 pins over slew and 38 over capacitance at the slow corner | `base` (runs/base_signoff.rst) |
+| Slew and capacitance | Liberty's limits; clock pins 150 ps | `base_eco`: pass at every corner (37 of 37 items), clock slew met at every register clock pin. `base`: 5 clock pins at 360 ps (typical), on tree nets that run from a branch buffer to loads 400 to 1,100 um away; the ECO buffers four such nets half way | `base_eco` (runs/eco_base.rst) |
 | Static IR drop at the simulated power | 1.6% at most | 0.98% (11.8 mV) at 106.6 mW, workload run | sign-off `ir` on `be` (runs/first_signoff.rst); `base`: 0.95% (11.4 mV) at 106.9 mW |
 | Power of the BIST run beside the workload | below the workload's peak (finding R10) | `base`: 73.8 mW against 106.9 mW, drop 0.78%; `be`: 73.8 against 106.6 mW, core 66 against 69 mW | `scripts/power_bist.sh` on `base` and `be` |
 | Frame marker to catheter select | 8 cycles at most | 6 cycles | testbench, all runs |
@@ -34,8 +35,8 @@ doc/images/placed.png (commit 4ac1a88).
 | Spare-cell distance | 200 um at most | 186.9 um at most, 73 clusters | `base` (runs/base_signoff.rst), `make check-spares` |
 | Decap in free gaps of four sites or more | every gap | every gap; 98,744 decap cells, largest free gap 3 sites | `base` (runs/base_signoff.rst), `make check-decap` |
 | Global route overflow | none | 0 on every layer; spine map in doc/images/congestion_spine.png | global route of `base` |
-| DRC with density and antennas, LVS | no marker, no waiver | `be`: LVS passes; DRC finds only density markers, since fixed; the denser fill then gave global density and grid markers, since fixed (runs/first_signoff.rst); `base`: LVS passes (25 of 25 items) on the sealed and filled GDS, DRC not run | sign-off `drc`, `lvs` |
-| Antennas | none | `base`: 2 nets over the rule (ratios 469 and 1212 against 200) at delay cells added after the diodes; `be`: none | `base` (runs/base_signoff.rst) |
+| DRC with density and antennas, LVS | no marker, no waiver | `base`: DRC passes (3 of 3 items, 117 minutes) and LVS passes (25 of 25 items) on the sealed and filled GDS, in the whole sign-off run | `base` (runs/signoff_whole_base.rst) |
+| Antennas | none | `base_eco`: 2 nets on Metal2 into delay cells, ratios 958 and 609 against 200; the diodes on them do not share the gate's Metal2 piece. `base`: 2 nets (1212 and 469) | `base_eco` (runs/eco_base.rst) |
 | Memory BIST on all 11 macros | passes on the final netlist | passes in RTL simulation and on the synthesized netlist from four starts; passes on the final netlist of `base`, every run from four starts (22 items) | testbench `bist`, sign-off `gatesim` |
 | Size | about 31,000 cells, `TAPS` 2 to 6 | `TAPS` 2: 29,243 cells without buffers and ties (sign-off size); 39,607 placed in `base`, 2,584 of them delay cells | sign-off `size`, `base` (runs/base_signoff.rst) |
 | Starting utilization | 52% | 50.9%: synthesized cells and macros over the core, which the bank row sets; 57.1% in the final database | `base` (runs/base_signoff.rst), `make check-utilization` |
@@ -44,8 +45,14 @@ doc/images/placed.png (commit 4ac1a88).
 
 Figures from the testbench, coverage and mutants are from commit 332c3e8 and
 were repeated by CI on 2e68311. `be` is the first routed database (placement
-of 4ac1a88, back end of 4ba5fd0), whose sign-off run is runs/first_signoff.rst.
-`base` is the flow of commit 848a2c9 with the fitted wire parasitics, routed to its sealed and filled GDS and views and checked by the sign-off checks listed in runs/base_signoff.rst; `signoff run --only lvs` passed on it; drc, routing and rtl were not run on it. The chip has one level, so its flat timing is the sign-off timing.
+of 4ac1a88, back end of 4ba5fd0; runs/first_signoff.rst). `base` is the flow
+of commit 848a2c9 with the fitted wire parasitics, routed to its sealed and
+filled GDS and views; the whole `make signoff` ran on it at commit 2420853
+(runs/signoff_whole_base.rst), and runs/signoff.csv holds the figures that
+the sign-off command's `--record` wrote from that run. `base_eco` is the ECO
+of commit 52df504 on `base` (runs/eco_base.rst), which `make signoff` now
+builds and signs off. The chip has one level, so its flat timing is the
+sign-off timing.
 
 ## Status
 
@@ -59,31 +66,28 @@ Closed:
   change needs a reason from a report, a review or a failing test
 - constraints for the four modes, `signoff --early` passing on the placed
   database, the floorplan and scan checks, and CI through placement
-- the chip routed to a sealed and filled GDS with hand-off views, twice
-  (`be`, `base` (runs/base_signoff.rst)); the wire parasitics that the flow estimates with are
-  fitted to the first extraction (flow/layer_rc.tcl)
+- the chip routed to a sealed and filled GDS with hand-off views (`be`,
+  `base`), and the whole `make signoff` run on `base`: 26 checks pass, DRC
+  and LVS among them, and the project's checks pass but for clock skew
+  (runs/signoff_whole_base.rst)
+- the ECO stage by edit list (`make eco`, `eco/base.tcl`,
+  `scripts/eco_forecast.tcl`): on `base` it met setup, recovery, removal and
+  clock slew in every mode (runs/eco_base.rst)
 
 Open:
 
-- timing of `base` (signoff/pending): the `rst_n` delay chain (recovery and
-  one setup endpoint), hold at the output formatter's registers and at five
-  scan chain heads in shift, and removal at the `clk_div2` reset synchronizer;
-  the fixes are written down in runs/base_signoff.rst and go in by the ECO
-  stage on the routed database (`make eco`), which has run once, on a copy
-  of `be`, in an earlier form: setup -2.339 to -0.195 ns, slew and
-  capacitance misses 176 and 38 to 0 and 2 (runs/eco_first.rst); it has not
-  run on `base`
-- clock tree: `clk` skew 0.821 ns against 0.6 (the project's check) and clock
-  slew at 5 pins (sign-off `clocks`), both from one tree net
-- antennas: 2 nets of `base` (signoff/pending)
-- 2,584 delay cells, most of them for hold misses that a two-corner session
-  misstates (finding R7, runs/base_signoff.rst)
-- the whole `make signoff` has not run on `base`: LVS passes, and drc,
-  routing, rtl and the project checks are left; on `be` the deck found only density markers,
-  and the denser fill that replaced the kit's then gave global density and
-  off-grid markers, which the present scripts address but which have not been
-  through the deck again (runs/first_signoff.rst)
-- the sign-off record of figures (runs/signoff.csv) awaits a whole run
+- hold of `base_eco` (signoff/pending): 8 data inputs of bank 2 at
+  -0.025 ns (fast) and one scan chain head at -0.077 ns (slow, shift and
+  capture); each needs a longer delay cell than the ECO gave it, in a second
+  ECO round that has not run
+- antennas: 2 nets of `base_eco` (signoff/pending); a large buffer before
+  each gate is the planned fix, not yet made
+- clock tree: `clk` skew 0.821 ns on `base` against 0.6 (the project's
+  check): the banks' branches arrive 0.4 to 0.6 ns after most of the core's
+  registers, which needs a new tree, not an ECO
+- 2,584 delay cells on `base`, most of them for hold misses that the flow's
+  two-corner sessions misstate (finding R7, runs/base_signoff.rst); the flow's
+  hold repair still works that way
 - mutants: 25 of 30 caught, 26 needed; the five survivors change no pin
   under the specification's rules (runs/mutants.rst, signoff/pending)
 
@@ -126,11 +130,15 @@ detailed route on the same machine.
 | `make synth`, `make floorplan`, `make place` | the flow's databases under `build/flow` |
 | `make cts`, `make route`, `make final`, `make gds` | clock tree, routing, final database, sealed and filled GDS |
 | `make views` | GDS, LEF, Liberty, netlist, SPEF, SDC and pinout for integration |
-| `make signoff` | the chip rebuilt to GDS and views, the whole sign-off, the BIST power run (`scripts/power_bist.sh`) and the project's own checks |
+| `make signoff` | the chip rebuilt to its routed database, the ECO, the ECO variant's GDS and views, the whole sign-off, the BIST power run (`scripts/power_bist.sh`) and the project's own checks; `SIGNOFF_ARGS` passes options such as `--record` |
 | `make check-spares`, `check-decap`, `check-utilization`, `check-clock-tree`, `scan-sim` | the project's own checks on the final database |
 | `make image-routed` | the layout picture from the sealed GDS |
-| `make eco` | the ECO stage on the final database, into the variant `FLOW_VARIANT_eco` |
+| `make eco` | the ECO stage: the edit list `eco/FLOW_VARIANT.tcl` on the final database, into the variant `FLOW_VARIANT_eco` (flow/eco.mk) |
 | `make cases` | tests/cases regenerated from the reference model |
 | `make taps-sweep` | lint and synthesis of a lane at every `TAPS` from 2 to 6 |
+
+The ECO variant is built and checked as any other: `make FLOW_VARIANT=base_eco
+gds views checks scan-sim` gives its sealed GDS, hand-off views (under
+`build/flow/views/base_eco`) and the project's checks.
 
 `build/` holds every result and is not committed.
