@@ -88,7 +88,10 @@ First review
        cells: 2,347 delay cells on the first, and on ``base`` 2,584, with
        the SRAM inputs passing hold there (runs/first_signoff.rst,
        runs/base_signoff.rst); most of them serve misses that a two-corner
-       session misstates, which the ECO stage is to remove
+       session misstates. The ECO on ``base`` took out 11 and added 38
+       (2,611 in ``base_eco``), 20 of them before bank 2's inputs, where 8
+       still miss hold by up to 0.025 ns at the fast corner
+       (runs/eco_base.rst)
    * - R8
      - At ``TAPS`` = 5 the tap width 36/5 is not whole.
      - medium
