@@ -120,12 +120,13 @@ namespace eval eco {
     set first [lindex $loads 0]
     mark $net
     foreach cell [lreverse $cells] {
+      set before [driver $net]
       insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -load_pins $load_pins \
         -location $location -buffer_name eco_delay_[incr serial] -net_name eco_delay_net
       mark $net
       # the inserted cell drives the first pin's net now; it takes the next cell's output
       set buffer [driver [$first getNet]]
-      if { [[$buffer getMaster] getName] != $cell || ![string match eco_delay_* [$buffer getName]] } {
+      if { $buffer == $before || [[$buffer getMaster] getName] != $cell } {
         error "eco: no $cell in front of $pins"
       }
       mark [$first getNet]

@@ -49,8 +49,10 @@ report_checks -path_delay min -slack_max 0.1 -group_path_count 100 -endpoint_pat
 report_checks -path_delay max -slack_max 0.1 -group_path_count 100 -endpoint_path_count 1 -format end
 report_worst_slack -min
 report_worst_slack -max
-# inputs on the clock nets against the specification's clock slew of 150 ps
+# inputs on the clock nets against the specification's clock slew of 150 ps; the register clock
+# and memory clock pins, which sign-off judges, are listed
 set over 0
+set registers 0
 set worst 0.0
 foreach net [[ord::get_db_block] getNets] {
   if { [$net getSigType] != "CLOCK" } {
@@ -65,9 +67,13 @@ foreach net [[ord::get_db_block] getNets] {
     set slew [get_property $pin slew_max]
     set worst [expr {max($worst, $slew)}]
     if { $slew > 0.150 } {
-      puts [format "eco_forecast: clock slew %.3f ns at %s" $slew [get_full_name $pin]]
       incr over
+      if { [regexp {/(CLK|A_CLK|A_BIST_CLK)$} [get_full_name $pin]] } {
+        incr registers
+        puts [format "eco_forecast: clock slew %.3f ns at register or memory clock pin %s" $slew [get_full_name $pin]]
+      }
     }
   }
 }
-puts [format "eco_forecast: %d clock net inputs over 150 ps, worst %.3f ns" $over $worst]
+puts [format "eco_forecast: %d clock net inputs over 150 ps, %d of them register or memory clock pins; worst %.3f ns" \
+  $over $registers $worst]
