@@ -138,3 +138,13 @@ Area is standard cells without fill, in um2.
      - antenna check: 2 nets
      - 
      - eco_base
+   * - CI from a clean clone
+     - 321ae29
+     - detailed placement and checks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``7 passed, 0 failed`` in 26 minutes, empty ``HOME``

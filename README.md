@@ -120,8 +120,8 @@ runs the reference model's self-test, `signoff run signoff/pteropod_fes.toml
 flow through placement on 8 threads, `signoff run --early` on the placed
 database, and the floorplan and scan checks, and ends with a line counting the
 steps that passed and failed. CI calls it from `.ci/run`. From a clean clone
-of commit 2e68311 with an empty `HOME` it gave `7 passed, 0 failed`, beside a
-detailed route on the same machine.
+of commit 321ae29 with an empty `HOME` it gave `7 passed, 0 failed` in 26
+minutes, beside a whole sign-off run on the same machine.
 
 ## Build
 
