@@ -223,6 +223,9 @@ if { ![design_is_routed] } {
 }
 
 # fill and supplies
+# The placer's view of the rows is read again first: without antenna rounds it still lacks the decap
+# placed above, and the fill then overlaps it (DPL-0033, seen on the second ECO round).
+check_placement
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
