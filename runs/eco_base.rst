@@ -134,3 +134,73 @@ and now misses by 0.077 ns: its data arrive at 2.588 ns against 2.665 ns
 required, where the forecast, with the changed nets estimated, had it met;
 the difference was not traced further. Both need a
 second ECO round, which has not been run.
+
+Whole sign-off of ``base_eco``
+------------------------------
+
+``make signoff SIGNOFF_ARGS="--record -j 8"`` at commit d0d8d13, with the
+pending rows of commit 321ae29 in place: the ECO found up to date, the
+sealed and filled GDS and the views of ``base_eco`` built, then every check
+in every mode and corner, and the project's checks.
+
+.. code-block:: text
+
+   OPEN  antenna      0 of 1 items passed, 247 s
+   OPEN  slack        78 of 84 items passed, 381 s
+   PASS  clocks       38 of 38 items passed, 934 s
+   OPEN  mutants      1 of 2 items passed, 3054 s
+   PASS  lvs          25 of 25 items passed, 2185 s
+   PASS  drc          3 of 3 items passed, 6680 s
+   SIGNOFF OPEN pteropod_fes (not signed off): 27 passed; open: mutants, antenna, slack;
+     not applicable: frozen, rebuilt, levels, record
+
+The misses are those of the partial run above (hold -0.025 ns at bank 2's
+inputs at fast, -0.077 ns at one scan head at slow; two antenna nets) and the
+mutants. ``--record`` rewrote runs/signoff.csv: setup slack +0.192608 ns,
+hold slack -0.07674 ns, power 106.937 mW, cell area 685,958 um2, wire
+2,580,620 um. The project's checks: BIST power 73.8 mW (power and ir pass),
+four-state simulation, scan shift simulation and scan chain check pass;
+spares 186.9 um, decap and utilization (50.9%, 57.1% final) pass; the clock
+tree check fails on ``clk`` skew, 0.824 ns (insertion 2.508 to 3.332 ns),
+against 0.821 ns on ``base``: the ECO's clock buffers changed the latest
+sinks by a few picoseconds and the early core registers not at all.
+
+Second round: ``base_eco_eco``
+------------------------------
+
+``make eco FLOW_VARIANT=base_eco NUM_CORES=6`` with the edit list
+``eco/base_eco.tcl`` (commit 7ebe24a, and the fill fix of commit 5108150):
+one more short delay cell before bank 2's inputs 36 to 44, before the scan
+head ``g_bank[4].read_data[0]`` and before two scan inputs within 0.02 ns
+of a miss in the forecast, and a ``sg13g2_buf_16`` before each of the two
+antenna gates, whose input gate area (1.45 um2 against 0.109) takes the long
+Metal2 piece. The first try stopped at the final fill check
+(``DPL-0033``, 93,933 overlaps): with no antenna round, the placer had not
+read the rows again since the decap went in. A test on ``base_eco``'s
+database gave 93,952 overlaps without a ``check_placement`` before the fill
+and none with it; ``flow/eco.tcl`` now has it. The second try:
+``eco: cells 14 added, 0 resized, 0 moved, 0 removed; 621 nets to
+reroute``, no antenna violation after routing, 33 minutes on 6 threads and
+8 for the final report.
+
+``signoff run --only slack,clocks,antenna,electrical -D
+results=build/flow/results/ihp-sg13g2/pteropod_fes/base_eco_eco``:
+
+.. code-block:: text
+
+   FAIL  antenna      1 of 2 items passed, 72 s
+           fail pending/*: nothing fails under the pending row pteropod_fes:antenna: remove the row
+   PASS  electrical   37 of 37 items passed, 199 s
+   FAIL  slack        84 of 85 items passed, 201 s
+           fail pending/hold/*: nothing fails under the pending row pteropod_fes:slack:hold/*: remove the row
+   PASS  clocks       38 of 38 items passed, 368 s
+   figures: period_ns=8.333 setup_slack_ns=0.18262 hold_slack_ns=0.005864
+
+Antennas, setup, hold, recovery, removal, clocks and the electrical limits
+pass on ``base_eco_eco`` in every mode and corner; what fails is only the
+pending rows of ``base_eco``, which that database no longer needs. Its GDS,
+DRC, LVS and the other checks have not run: the whole ``make signoff``
+builds one ECO round on ``base``, and taking the second round into it
+(``FINAL_VARIANT`` of two rounds, and the stage stamps of an ECO variant)
+is the next step. Hold is met by 0.006 ns at the worst endpoint, so the
+margin is thin.

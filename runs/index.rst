@@ -148,3 +148,23 @@ Area is standard cells without fill, in um2.
      - 
      - 
      - ``7 passed, 0 failed`` in 26 minutes, empty ``HOME``
+   * - ``base_eco``, whole ``make signoff``
+     - d0d8d13
+     - every sign-off check and the project's checks
+     - +0.193, every mode
+     - 0
+     - -0.077 shift, slow; -0.025 fast
+     - 
+     - DRC passes, LVS passes; antenna check: 2 nets
+     - 685,958
+     - eco_base
+   * - ``base_eco_eco``: second ECO round on ``base_eco``
+     - 7ebe24a, 5108150
+     - ECO routed and final report; sign-off slack, clocks, antenna, electrical
+     - +0.183
+     - 0
+     - +0.006
+     - 
+     - not run; antenna check: none
+     - 
+     - eco_base

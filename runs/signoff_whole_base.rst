@@ -43,7 +43,8 @@ antenna nets, and the mutants (25 of 30 caught; survivors 5, 9, 11, 13 and
 22 in the whole draw, 104 in control logic, the same changes as in
 runs/mutants.rst).
 
-``--record`` wrote 20 figures to runs/signoff.csv, which the command
+``--record`` wrote 20 figures to runs/signoff.csv (since rewritten by the
+whole run on ``base_eco``, runs/eco_base.rst), which the command
 generates; among them setup slack -6.28091 ns, hold slack -0.351488 ns,
 power 106.921 mW, 36,982 synthesized cells and 2,584,620 um of wire.
 

@@ -23,23 +23,23 @@ east end of the south side. The placed chip is doc/images/placed.png (commit
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, every mode, slow corner | 0 ns or more | `base_eco`: +0.193 ns, recovery and removal met in every mode at every corner. `base`: -6.281 ns (recovery behind a chain of 11 delay cells on the `rst_n` trunk), removed by the ECO | `base_eco` (runs/eco_base.rst), `base` (runs/signoff_whole_base.rst) |
-| Hold, every mode, slow, typical and fast | 0 ns or more | `base_eco`: -0.025 ns at the fast corner at 8 data inputs of bank 2 (every mode), -0.077 ns at the slow corner at one scan chain head in shift and capture; met elsewhere. `base`: -0.351 ns (slow, scan heads), -0.243 ns (typical, output formatter) | `base_eco` (runs/eco_base.rst) |
-| Clock insertion delay | 3.5 ns at most | `clk` 2.508 to 3.330 ns over 4,496 sinks, SRAM clock pins included; `adc_clk` 1.461 to 1.626, `spi_sck` 1.867 to 1.886, `clk_div2` 0.700 to 0.792 ns (slow corner, extracted) | `base` (runs/base_signoff.rst), `make check-clock-tree` |
-| Clock skew | 0.6 ns at most | `clk` 0.821 ns, over the limit: the latest sinks are bank 2's read-data registers, on a tree net that reaches them 870 um from its buffer; `adc_clk` 0.165, `spi_sck` 0.019, `clk_div2` 0.092 ns | `base` (runs/base_signoff.rst), `make check-clock-tree` |
+| Setup, every mode, slow corner | 0 ns or more | `base_eco`: +0.193 ns, recovery and removal met in every mode at every corner (whole sign-off). `base`: -6.281 ns (recovery behind a chain of 11 delay cells on the `rst_n` trunk), removed by the ECO. Second round `base_eco_eco`: +0.183 ns | `base_eco` (runs/eco_base.rst), `base` (runs/signoff_whole_base.rst) |
+| Hold, every mode, slow, typical and fast | 0 ns or more | `base_eco`: -0.025 ns at the fast corner at 8 data inputs of bank 2 (every mode), -0.077 ns at the slow corner at one scan chain head in shift and capture; met elsewhere. Second round `base_eco_eco`: +0.006 ns, met everywhere (sign-off slack check only). `base`: -0.351 ns (slow, scan heads), -0.243 ns (typical, output formatter) | `base_eco`, `base_eco_eco` (runs/eco_base.rst) |
+| Clock insertion delay | 3.5 ns at most | `clk` 2.508 to 3.332 ns over 4,496 sinks, SRAM clock pins included; `adc_clk` 1.461 to 1.625, `spi_sck` 1.866 to 1.885 ns (slow corner, extracted) | `base_eco` (runs/eco_base.rst), `make check-clock-tree` |
+| Clock skew | 0.6 ns at most | `clk` 0.824 ns, over the limit: the banks' branches arrive 0.4 to 0.6 ns after most of the core's registers; `adc_clk` 0.165, `spi_sck` 0.019 ns. `base`: `clk` 0.821 ns | `base_eco` (runs/eco_base.rst), `make check-clock-tree` |
 | Slew and capacitance | Liberty's limits; clock pins 150 ps | `base_eco`: pass at every corner (37 of 37 items), clock slew met at every register clock pin. `base`: 5 clock pins at 360 ps (typical), on tree nets that run from a branch buffer to loads 400 to 1,100 um away; the ECO buffers four such nets half way | `base_eco` (runs/eco_base.rst) |
-| Static IR drop at the simulated power | 1.6% at most | 0.98% (11.8 mV) at 106.6 mW, workload run | sign-off `ir` on `be` (runs/first_signoff.rst); `base`: 0.95% (11.4 mV) at 106.9 mW |
-| Power of the BIST run beside the workload | below the workload's peak (finding R10) | `base`: 73.8 mW against 106.9 mW, drop 0.78%; `be`: 73.8 against 106.6 mW, core 66 against 69 mW | `scripts/power_bist.sh` on `base` and `be` |
+| Static IR drop at the simulated power | 1.6% at most | `base_eco`: passes at 106.9 mW (sign-off `ir`); `base`: 0.95% (11.4 mV) at 106.9 mW; `be`: 0.98% at 106.6 mW | sign-off `ir` (runs/eco_base.rst, runs/base_signoff.rst) |
+| Power of the BIST run beside the workload | below the workload's peak (finding R10) | `base_eco` and `base`: 73.8 mW against 106.9 mW; `be`: 73.8 against 106.6 mW | `scripts/power_bist.sh` in the whole sign-off runs |
 | Frame marker to catheter select | 8 cycles at most | 6 cycles | testbench, all runs |
 | Aperture drain | 16,384 cycles at most | 16,384 cycles | testbench, all runs |
-| Spare-cell distance | 200 um at most | 186.9 um at most, 73 clusters | `base` (runs/base_signoff.rst), `make check-spares` |
-| Decap in free gaps of four sites or more | every gap | every gap; 98,744 decap cells, largest free gap 3 sites | `base` (runs/base_signoff.rst), `make check-decap` |
+| Spare-cell distance | 200 um at most | 186.9 um at most, 73 clusters | `base_eco` (runs/eco_base.rst), `make check-spares` |
+| Decap in free gaps of four sites or more | every gap | every gap; 98,703 decap cells in `base_eco`, largest free gap 3 sites | `base_eco` (runs/eco_base.rst), `make check-decap` |
 | Global route overflow | none | 0 on every layer; spine map in doc/images/congestion_spine.png | global route of `base` |
-| DRC with density and antennas, LVS | no marker, no waiver | `base`: DRC passes (3 of 3 items, 117 minutes) and LVS passes (25 of 25 items) on the sealed and filled GDS, in the whole sign-off run | `base` (runs/signoff_whole_base.rst) |
-| Antennas | none | `base_eco`: 2 nets on Metal2 into delay cells, ratios 958 and 609 against 200; the diodes on them do not share the gate's Metal2 piece. `base`: 2 nets (1212 and 469) | `base_eco` (runs/eco_base.rst) |
+| DRC with density and antennas, LVS | no marker, no waiver | `base_eco` and `base`: DRC passes (3 of 3 items, 111 and 117 minutes) and LVS passes (25 of 25 items) on the sealed and filled GDS, in the whole sign-off runs | runs/eco_base.rst, runs/signoff_whole_base.rst |
+| Antennas | none | `base_eco`: 2 nets on Metal2 into delay cells, ratios 958 and 609 against 200; the diodes on them do not share the gate's Metal2 piece. Second round `base_eco_eco`: none, with a large buffer before each gate. `base`: 2 nets (1212 and 469) | runs/eco_base.rst |
 | Memory BIST on all 11 macros | passes on the final netlist | passes in RTL simulation and on the synthesized netlist from four starts; passes on the final netlist of `base`, every run from four starts (22 items) | testbench `bist`, sign-off `gatesim` |
-| Size | about 31,000 cells, `TAPS` 2 to 6 | `TAPS` 2: 29,243 cells without buffers and ties (sign-off size); 39,607 placed in `base`, 2,584 of them delay cells | sign-off `size`, `base` (runs/base_signoff.rst) |
-| Starting utilization | 52% | 50.9%: synthesized cells and macros over the core, which the bank row sets; 57.1% in the final database | `base` (runs/base_signoff.rst), `make check-utilization` |
+| Size | about 31,000 cells, `TAPS` 2 to 6 | `TAPS` 2: 29,243 cells without buffers and ties (sign-off size); 39,607 placed in `base`, 2,584 of them delay cells; 2,611 delay cells in `base_eco` | sign-off `size`, runs/base_signoff.rst, runs/eco_base.rst |
+| Starting utilization | 52% | 50.9%: synthesized cells and macros over the core, which the bank row sets; 57.1% in the final database of `base_eco` | runs/eco_base.rst, `make check-utilization` |
 | Coverage | 90% of lines and branches | 99.0% and 97.3% | sign-off `coverage`, in CI |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | 25 of 30 (open), 19 of 20 | sign-off `mutants`, in CI |
 
@@ -48,10 +48,13 @@ were repeated by CI on 2e68311. `be` is the first routed database (placement
 of 4ac1a88, back end of 4ba5fd0; runs/first_signoff.rst). `base` is the flow
 of commit 848a2c9 with the fitted wire parasitics, routed to its sealed and
 filled GDS and views; the whole `make signoff` ran on it at commit 2420853
-(runs/signoff_whole_base.rst), and runs/signoff.csv holds the figures that
-the sign-off command's `--record` wrote from that run. `base_eco` is the ECO
+(runs/signoff_whole_base.rst). `base_eco` is the ECO
 of commit 52df504 on `base` (runs/eco_base.rst), which `make signoff` now
-builds and signs off. The chip has one level, so its flat timing is the
+builds and signs off; its whole run was at commit d0d8d13, and runs/signoff.csv
+(written by the sign-off command's `--record`)
+now holds that run's figures. `base_eco_eco` is a second ECO round on
+`base_eco` (commit 7ebe24a), checked only for slack, clocks, antennas and the
+electrical limits. The chip has one level, so its flat timing is the
 sign-off timing.
 
 ## Status
@@ -67,27 +70,27 @@ Closed:
 - constraints for the four modes, `signoff --early` passing on the placed
   database, the floorplan and scan checks, and CI through placement
 - the chip routed to a sealed and filled GDS with hand-off views (`be`,
-  `base`), and the whole `make signoff` run on `base`: 26 checks pass, DRC
-  and LVS among them, and the project's checks pass but for clock skew
-  (runs/signoff_whole_base.rst)
+  `base`, `base_eco`), and the whole `make signoff` run twice: on `base`
+  (26 checks pass) and on its ECO `base_eco` (27 pass: setup, recovery,
+  removal, clocks, DRC and LVS among them); the project's checks pass but for
+  clock skew (runs/signoff_whole_base.rst, runs/eco_base.rst)
 - the ECO stage by edit list (`make eco`, `eco/base.tcl`,
-  `scripts/eco_forecast.tcl`): on `base` it met setup, recovery, removal and
-  clock slew in every mode (runs/eco_base.rst)
+  `scripts/eco_forecast.tcl`)
 
 Open:
 
 - hold of `base_eco` (signoff/pending): 8 data inputs of bank 2 at
   -0.025 ns (fast) and one scan chain head at -0.077 ns (slow, shift and
-  capture); each needs a longer delay cell than the ECO gave it, in a second
-  ECO round that has not run
-- antennas: 2 nets of `base_eco` (signoff/pending); a large buffer before
-  each gate is the planned fix, not yet made
-- clock tree: `clk` skew 0.821 ns on `base` against 0.6 (the project's
-  check): the banks' branches arrive 0.4 to 0.6 ns after most of the core's
-  registers, which needs a new tree, not an ECO
-- 2,584 delay cells on `base`, most of them for hold misses that the flow's
-  two-corner sessions misstate (finding R7, runs/base_signoff.rst); the flow's
-  hold repair still works that way
+  capture); and 2 antenna nets. The second ECO round `base_eco_eco`
+  (`eco/base_eco.tcl`) passes slack, clocks, antenna and electrical, but has
+  not had its GDS built or the whole sign-off run: `make signoff` builds one
+  round
+- clock tree: `clk` skew 0.824 ns against 0.6 (the project's check): the
+  banks' branches arrive 0.4 to 0.6 ns after most of the core's registers,
+  which needs a new tree, not an ECO
+- 2,611 delay cells in `base_eco`, most of them for hold misses that the
+  flow's two-corner sessions misstate (finding R7, runs/base_signoff.rst);
+  the flow's hold repair still works that way
 - mutants: 25 of 30 caught, 26 needed; the five survivors change no pin
   under the specification's rules (runs/mutants.rst, signoff/pending)
 
