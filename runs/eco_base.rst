@@ -204,3 +204,12 @@ builds one ECO round on ``base``, and taking the second round into it
 (``FINAL_VARIANT`` of two rounds, and the stage stamps of an ECO variant)
 is the next step. Hold is met by 0.006 ns at the worst endpoint, so the
 margin is thin.
+
+Two later changes to the ECO scripts change no edit of ``eco/base.tcl``: the
+driver check of ``eco::delay_pins`` (commit 7ebe24a) and the placement
+re-read before the final fill (commit 5108150). They were made while the
+whole sign-off of ``base_eco`` ran, and the two files' dates were set back
+by hand so that its later steps would not rebuild ``base_eco``; a rebuild
+from the committed files runs the newer scripts. ``make signoff
+FLOW_VARIANT=base_eco`` is not to be used as it stands: an ECO variant has
+no stage stamps, so its first step would clean that variant.
