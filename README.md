@@ -28,7 +28,7 @@ east end of the south side. The placed chip is doc/images/placed.png (commit
 | Clock insertion delay | 3.5 ns at most | `clk` 2.508 to 3.332 ns over 4,496 sinks, SRAM clock pins included; `adc_clk` 1.461 to 1.625, `spi_sck` 1.866 to 1.885 ns (slow corner, extracted) | `base_eco` (runs/eco_base.rst), `make check-clock-tree` |
 | Clock skew | 0.6 ns at most | `clk` 0.824 ns, over the limit: the banks' branches arrive 0.4 to 0.6 ns after most of the core's registers; `adc_clk` 0.165, `spi_sck` 0.019 ns. `base`: `clk` 0.821 ns | `base_eco` (runs/eco_base.rst), `make check-clock-tree` |
 | Slew and capacitance | Liberty's limits; clock pins 150 ps | `base_eco`: pass at every corner (37 of 37 items), clock slew met at every register clock pin. `base`: 5 clock pins at 360 ps (typical), on tree nets that run from a branch buffer to loads 400 to 1,100 um away; the ECO buffers four such nets half way | `base_eco` (runs/eco_base.rst) |
-| Static IR drop at the simulated power | 1.6% at most | `base_eco`: passes at 106.9 mW (sign-off `ir`); `base`: 0.95% (11.4 mV) at 106.9 mW; `be`: 0.98% at 106.6 mW | sign-off `ir` (runs/eco_base.rst, runs/base_signoff.rst) |
+| Static IR drop at the simulated power | 1.6% at most | `base_eco`: 0.95% (11.4 mV) on VDD and 0.74% on VSS at 106.9 mW; `base`: 0.95%; `be`: 0.98% at 106.6 mW | sign-off `ir` (runs/eco_base.rst, runs/base_signoff.rst) |
 | Power of the BIST run beside the workload | below the workload's peak (finding R10) | `base_eco` and `base`: 73.8 mW against 106.9 mW; `be`: 73.8 against 106.6 mW | `scripts/power_bist.sh` in the whole sign-off runs |
 | Frame marker to catheter select | 8 cycles at most | 6 cycles | testbench, all runs |
 | Aperture drain | 16,384 cycles at most | 16,384 cycles | testbench, all runs |
@@ -37,7 +37,7 @@ east end of the south side. The placed chip is doc/images/placed.png (commit
 | Global route overflow | none | 0 on every layer; spine map in doc/images/congestion_spine.png | global route of `base` |
 | DRC with density and antennas, LVS | no marker, no waiver | `base_eco` and `base`: DRC passes (3 of 3 items, 111 and 117 minutes) and LVS passes (25 of 25 items) on the sealed and filled GDS, in the whole sign-off runs | runs/eco_base.rst, runs/signoff_whole_base.rst |
 | Antennas | none | `base_eco`: 2 nets on Metal2 into delay cells, ratios 958 and 609 against 200; the diodes on them do not share the gate's Metal2 piece. Second round `base_eco_eco`: none, with a large buffer before each gate. `base`: 2 nets (1212 and 469) | runs/eco_base.rst |
-| Memory BIST on all 11 macros | passes on the final netlist | passes in RTL simulation and on the synthesized netlist from four starts; passes on the final netlist of `base`, every run from four starts (22 items) | testbench `bist`, sign-off `gatesim` |
+| Memory BIST on all 11 macros | passes on the final netlist | passes in RTL simulation and on the synthesized netlist from four starts; passes on the final netlists of `base` and `base_eco`, every run from four starts (22 items) | testbench `bist`, sign-off `gatesim` |
 | Size | about 31,000 cells, `TAPS` 2 to 6 | `TAPS` 2: 29,243 cells without buffers and ties (sign-off size); 39,607 placed in `base`, 2,584 of them delay cells; 2,611 delay cells in `base_eco` | sign-off `size`, runs/base_signoff.rst, runs/eco_base.rst |
 | Starting utilization | 52% | 50.9%: synthesized cells and macros over the core, which the bank row sets; 57.1% in the final database of `base_eco` | runs/eco_base.rst, `make check-utilization` |
 | Coverage | 90% of lines and branches | 99.0% and 97.3% | sign-off `coverage`, in CI |
