@@ -168,3 +168,13 @@ Area is standard cells without fill, in um2.
      - not run; antenna check: none
      - 
      - eco_base
+   * - CI from a clean clone
+     - 21db36c
+     - detailed placement and checks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``7 passed, 0 failed`` in 27 minutes, empty ``HOME``

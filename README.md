@@ -44,7 +44,7 @@ east end of the south side. The placed chip is doc/images/placed.png (commit
 | Mutants caught | 26 of 30, 14 of 20 in control logic | 25 of 30 (open), 19 of 20 | sign-off `mutants`, in CI |
 
 Figures from the testbench, coverage and mutants are from commit 332c3e8 and
-were repeated by CI on 2e68311. `be` is the first routed database (placement
+were repeated by CI on 21db36c. `be` is the first routed database (placement
 of 4ac1a88, back end of 4ba5fd0; runs/first_signoff.rst). `base` is the flow
 of commit 848a2c9 with the fitted wire parasitics, routed to its sealed and
 filled GDS and views; the whole `make signoff` ran on it at commit 2420853
@@ -123,8 +123,9 @@ runs the reference model's self-test, `signoff run signoff/pteropod_fes.toml
 flow through placement on 8 threads, `signoff run --early` on the placed
 database, and the floorplan and scan checks, and ends with a line counting the
 steps that passed and failed. CI calls it from `.ci/run`. From a clean clone
-of commit 321ae29 with an empty `HOME` it gave `7 passed, 0 failed` in 26
-minutes, beside a whole sign-off run on the same machine.
+of commit 21db36c with an empty `HOME` it gave `7 passed, 0 failed` in 27
+minutes (and from 321ae29 in 26, beside a whole sign-off run); the commits
+after 21db36c change only records and the README.
 
 ## Build
 
