@@ -376,7 +376,8 @@ with ``spi_cs_n`` low:
      - register or entry index
 
 ``spi_miso`` changes after rising edges. A read returns the value held at some
-moment between the 16th and the 24th edge. A write takes effect after the 88th
+moment between the 16th and the 24th edge. For a register that moment is
+within 6 ``clk`` cycles after the 16th edge. A write takes effect after the 88th
 edge, registers within 8 ``clk`` cycles and table entries within 40.
 ``spi_cs_n`` must stay high for at least 100 ns between transactions. A
 transaction that ends before its 88th edge writes nothing. A command with a
@@ -511,9 +512,25 @@ The ADC port accepts no firing until the core and ADC sides have both left
 reset. A marker may come from 1 us after ``rst_n`` rises, with ``adc_clk``
 running.
 
-A soft reset leaves a run requested by ``CTRL.run`` to start again at entry 0
-once the datapath is idle. A firing already in progress at the ADC port when
-the reset ends is ignored up to the next marker.
+A domain leaves reset at the second rising edge of its own clock after its
+reset is released, and a register clocked on the rising edge first changes at
+the third. After ``rst_n`` rises this is the third rising edge of ``clk`` for
+the core and the datapath, and the third rising edge of ``adc_clk`` for the
+ADC side. ``out_clk`` is low while the core is in reset. When ``rst_n`` rises
+clear of a rising edge of ``clk``, ``out_clk`` first rises at the falling edge
+of ``clk`` that follows the second rising edge, half a cycle before the core's
+registers first change.
+
+A soft reset takes effect at a rising edge of ``clk`` within 8 ``clk`` cycles
+after the 88th edge of its write. At that edge the output port drops
+``out_valid``, ``out_aperture`` and ``out_data``. The reset of the datapath,
+the ADC side and the output stage is held for four ``clk`` cycles, so the
+datapath leaves reset at the sixth rising edge of ``clk`` after the one at
+which the soft reset took effect and first changes at the seventh. A run
+requested by ``CTRL.run`` starts again at entry 0 once the datapath is idle,
+which after a soft reset is at that seventh edge, and entry 0's select code
+appears on ``cath_sel`` at the eleventh. A firing already in progress at the
+ADC port when the reset ends is ignored up to the next marker.
 
 The first SPI transaction may start 100 ns after ``rst_n`` rises. A register
 write or read in the first transaction after ``rst_n`` or after a soft reset

@@ -449,6 +449,7 @@ module pteropod_fes_tb;
   int slot_errors = 0;
   real slot_first_time = 0.0;
   real out_clk_time = 0.0;
+  real out_clk_first = 0.0;
   real quiet_from = 0.0;
   real release_time = 0.0;
   int drain_cycles_max = 0;
@@ -502,6 +503,8 @@ module pteropod_fes_tb;
                                            || $realtime - out_clk_time < 2.0 * clk_period - 0.01))
         fail($sformatf("out_clk rises %0.3f ns after its previous rise", $realtime - out_clk_time));
     end
+    if (out_clk_time <= release_time)
+      out_clk_first = $realtime;
     out_clk_time = $realtime;
   end
 
@@ -637,8 +640,16 @@ module pteropod_fes_tb;
     #(hold - 1.0);
     if (write_in_reset)
       table_write(SPACE_SEQUENCE, 0, ~seq_table[0][63:0]);
+
+    // released at a falling clk edge: the core leaves reset at the second rising edge after it, and
+    // out_clk first rises at the falling edge that follows
+    @(negedge clk);
     rst_n = 1'b1;
     #100.0;
+    if (out_clk_first - release_time > 2.0 * clk_period + 0.01
+        || out_clk_first - release_time < 2.0 * clk_period - 0.01)
+      fail($sformatf("out_clk first rises %0.3f ns after rst_n, expected %0.3f", out_clk_first - release_time,
+                     2.0 * clk_period));
   endtask
 
   // In test mode the domain resets follow rst_n, so every output stays low while it is held low,
@@ -879,6 +890,54 @@ module pteropod_fes_tb;
     check_reg(REG_STATUS, 64'(1 << STATUS_RUNNING | 1 << STATUS_BIST_DONE | 1 << STATUS_BIST_REFUSED),
               "STATUS once the run requested during a firing with the run off has started");
     reg_write(REG_CTRL, ctrl_value(0));
+  endtask
+
+  // restart after a soft reset, counted in clk edges from the one at which out_valid falls
+  localparam int RESTART_SELECT_EDGES = 11;
+  bit restart_checked = 1'b0;
+
+  task automatic restart_timing(logic [6:0] code);
+    logic [6:0] held;
+    real reset_time;
+    longint reset_edge;
+    longint select_edge;
+    restart_checked = 1'b0;
+    held = cath_sel;
+    if (!out_valid || held == code)
+      fail($sformatf("restart check: needs out_valid high and cath_sel %h other than %h", held, code));
+    @(negedge out_valid);
+    reset_time = $realtime;
+    reset_edge = rise_index(reset_time);
+    if (spi_done_time <= 0.0 || reset_time < spi_done_time || reset_time > spi_done_time + 8 * clk_period)
+      fail($sformatf("out_valid fell %0.3f ns after the soft reset's last edge", reset_time - spi_done_time));
+    select_edge = -1;
+    repeat (2 * RESTART_SELECT_EDGES) begin
+      @(negedge clk);
+      if (cath_sel == code) begin
+        select_edge = rise_index($realtime);
+        break;
+      end
+      if (cath_sel != held)
+        fail($sformatf("cath_sel %h during the restart, expected %h until entry 0's %h", cath_sel, held, code));
+    end
+    if (select_edge - reset_edge != RESTART_SELECT_EDGES)
+      fail($sformatf("entry 0's select after a soft reset: %0d clk edges after out_valid fell, expected %0d",
+                     select_edge < 0 ? -1 : select_edge - reset_edge, RESTART_SELECT_EDGES));
+    else
+      $display("note: entry 0's select %0d clk edges after the soft reset", RESTART_SELECT_EDGES);
+    restart_checked = 1'b1;
+  endtask
+
+  // a STATUS read whose 16th edge comes 30 clk cycles before the last slot of an aperture leaves
+  task automatic status_before_last_slot();
+    real last_slot;
+    logic [63:0] status;
+    wait (in_aperture && slot >= SLOTS - 200);
+    last_slot = slot_first_time + (SLOTS - 1) * 2.0 * clk_period;
+    #(last_slot - 30.0 * clk_period - 31.0 * SPI_HALF - $realtime);
+    reg_read(REG_STATUS, status);
+    if (!status[STATUS_DRAIN])
+      fail($sformatf("STATUS %h read 30 clk cycles before the last slot: drain busy clear", status));
   endtask
 
   // tests
@@ -1143,25 +1202,36 @@ module pteropod_fes_tb;
     check_reg(REG_CTRL, ctrl_value(1), "CTRL after a soft reset");
     wait_traffic_sent();
 
-    // mid-drain
+    // mid-drain, with entry 0 given another select code so that the restarted run shows on cath_sel
     aperture_next = 0;
     start_traffic(0, firing_total, 250);
     fork
       arm_selects(0);
     join_none
-    wait (in_aperture && slot >= 4000);
+    wait (in_aperture && slot >= 3000);
     select_on = 1'b0;
+    table_write(SPACE_SEQUENCE, 0, seq_table[0][63:0] ^ 64'h7F00_0000);
+    wait (slot >= 4000);
     abandon_on_write = 1'b1;
+    fork
+      restart_timing(seq_table[0][30:24] ^ 7'h7F);
+    join_none
     reg_write(REG_COMMAND, COMMAND_SOFT_RESET);
     check_reg(REG_APERTURE_COUNT, 1, "APERTURE_COUNT read first after a soft reset");
+    wait (restart_checked);
+    table_write(SPACE_SEQUENCE, 0, seq_table[0][63:0]);
+    reg_write(REG_COMMAND, COMMAND_SOFT_RESET);
+    #1000.0;
+    expect_value("cath_sel after a soft reset with entry 0 restored", 64'(cath_sel), 64'(seq_table[0][30:24]));
 
-    // exact traffic afterwards
+    // exact traffic afterwards, with a STATUS read just before the last slot
     aperture_next = 0;
     start_traffic(0, firing_total, 250);
     fork
       arm_selects(0);
     join_none
     wait_traffic_sent();
+    status_before_last_slot();
     wait_apertures(1, 200000.0);
     #2000.0;
     select_on = 1'b0;
