@@ -3,69 +3,416 @@ Integration notes
 
 pteropod-fes is delivered as a complete chip with its pad ring, seal ring and
 fill. It has one level, ``pteropod_fes``, so its flat timing is its sign-off
-timing. This chapter lists what a board or package integration needs.
+timing.
+
+Unless a table says otherwise, the figures come from the whole sign-off run
+of the variant ``base_eco`` at commit d0d8d13 (run record "ECO on the second
+routed database", section "Whole sign-off of base_eco") and from the BIST
+power run of the same ``make signoff``. A later routed database replaces
+``base_eco``, and its sign-off run will replace these figures.
 
 Pad order
 ---------
 
-The die is 2,613 um square. Pads are listed from the south-west corner, west
-and east sides from south to north, north and south sides from west to east.
-``make views`` writes the same list with coordinates as
-``build/views/pinout.csv``.
+.. include:: pinout.rst
 
-.. list-table::
-   :header-rows: 1
-
-   * - Side
-     - Pads
-   * - west (18)
-     - ``adc_data_a[0]`` to ``adc_data_a[6]``, ``IOVSS``, ``VSS``, ``VDD``,
-       ``IOVDD``, ``adc_data_a[7]`` to ``adc_data_a[11]``, ``adc_frame``,
-       ``adc_clk``
-   * - north (23)
-     - ``adc_data_b[11]`` to ``adc_data_b[0]``, ``IOVDD``, ``VDD``, ``VSS``,
-       ``IOVSS``, ``rst_n``, ``spi_sck``, ``spi_cs_n``, ``spi_mosi``,
-       ``spi_miso``, ``test_mode``, ``scan_enable``
-   * - east (23)
-     - ``out_data[0]`` to ``out_data[7]``, ``out_valid``, ``IOVSS``, ``VSS``,
-       ``out_clk``, ``VDD``, ``IOVDD``, ``out_aperture``, ``out_data[8]`` to
-       ``out_data[15]``
-   * - south (12)
-     - ``cath_sel[6]`` to ``cath_sel[3]``, ``IOVDD``, ``VDD``, ``VSS``,
-       ``IOVSS``, ``cath_sel[2]`` to ``cath_sel[0]``, ``clk``
-
-Outputs use ``sg13g2_IOPadOut16mA`` and inputs ``sg13g2_IOPadIn``. The core
-supply is 1.2 V on ``VDD``/``VSS``, the pad supply 3.3 V on
-``IOVDD``/``IOVSS``.
+Inputs use ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut16mA``. The core
+supply is 1.2 V on ``VDD``/``VSS`` and the pad supply 3.3 V on
+``IOVDD``/``IOVSS``. Each side has one pad of each supply, and the four pads
+of one supply must all be bonded.
 
 Board timing
 ------------
 
-.. list-table::
+Every port is timed from its clock's edge at the clock pad, as the board sees
+it, with extracted parasitics and 5% on-chip variation. The budgets are the
+specification's. A setup margin is time that the board may add to the late
+edge of the budget, and a hold margin is time that it may take from the early
+edge. The margins are the worst slack over the ports of each row in the
+``func`` mode, at the slow, typical and fast corners, from the per-endpoint
+timing of the ``base_eco`` sign-off run. The ``mbist`` mode gives the same
+figures.
+
+.. list-table:: Budgets and margins at the pads, ``base_eco``
    :header-rows: 1
 
-   * - Interface
+   * - Ports
      - Reference
      - Budget
+     - Setup margin, slow / typical / fast (ns)
+     - Hold margin, slow / typical / fast (ns)
    * - ``adc_frame``, ``adc_data_a``, ``adc_data_b``
      - rising ``adc_clk``
-     - valid from 4.5 ns to 11.0 ns after the launching edge
+     - change from 1.0 ns to 4.5 ns after the edge, so valid from 4.5 ns to
+       11.0 ns
+     - 3.38 / 4.12 / 4.53 (``adc_data_b[1]``, ``adc_data_a[5]``)
+     - 0.51 / 0.67 / 0.76 (``adc_data_b[7]``)
    * - ``out_valid``, ``out_aperture``, ``out_data``
-     - rising ``out_clk``
-     - receiver setup 7.5 ns, hold 1.0 ns, 10 pF
+     - rising ``out_clk`` at its pad
+     - receiver setup 7.5 ns and hold 1.0 ns, 10 pF on every pin
+     - 2.83 / 3.55 / 3.90 (``out_data[8]``)
+     - 2.97 / 2.80 / 2.81 (``out_valid``)
    * - ``cath_sel``
-     - the catheter's own strobe
-     - stable 14 ns after the ``clk`` edge that changes it, for at least four
-       ``clk`` cycles
+     - the ``clk`` edge that changes it
+     - stable 14 ns after that edge, held for four ``clk`` cycles
+       (33.3 ns) until the catheter's strobe
+     - 9.65 / 13.31 / 15.23 (``cath_sel[1]``)
+     - 6.82 / 4.03 / 2.69 (``cath_sel[3]``)
    * - ``spi_cs_n``, ``spi_mosi``
      - rising ``spi_sck``
-     - valid from 20 ns after one rising edge until the next rising edge
+     - change from 0 ns to 20 ns after a rising edge
+     - 27.46 / 28.44 / 28.96 (``spi_mosi``)
+     - above 0.6 / 0.51 / 0.24 (``spi_mosi``)
    * - ``spi_miso``
      - rising ``spi_sck``
-     - launched on a rising edge, needed by the master 18 ns before the next
+     - launched on a rising edge, needed 18 ns before the next one, master
+       hold 0 ns
+     - 23.21 / 26.53 / 28.24
+     - 6.96 / 4.05 / 2.65
+   * - ``spi_cs_n`` falling, as the release of the SPI clear
+     - the first rising ``spi_sck``
+     - recovery and removal of the shift register and bit counter
+     - 25.41 / 27.17 / 28.16 (recovery)
+     - 1.36 / 0.72 / 0.39 (removal)
 
-``rst_n`` is asynchronous and may be released at any time. ``test_mode`` and
-``scan_enable`` must be tied low on a board that does not test the chip.
+The ADC margins are those of the capture registers. ``adc_data_a[7:0]`` also
+feed the scan chain heads, which are timed in every mode but take no data in
+operation. At the slow corner the run lists another path as the worst hold
+path of each SPI input register, so the ``spi_mosi`` figure there is a lower
+bound. ``out_clk`` leaves through the same pad type into the same 10 pF as
+the data. The select lines change once per firing and the catheter latches
+them four ``clk`` cycles later, which is the multicycle path of the
+constraints and is asserted by the testbench.
+
+``rst_n`` is asynchronous and may be released at any time. Inside the chip
+its paths from the pad to every reset synchronizer and SPI register are
+bounded to 8 ns, and the longest has 2.74 ns to spare at the slow corner.
+``test_mode`` and ``scan_enable`` must be tied low on a board that does not
+test the chip.
+
+Reset and start-up
+------------------
+
+``rst_n`` low clears every register of every clock domain at once and drives
+``cath_sel``, ``out_clk``, ``out_valid``, ``out_aperture``, ``out_data`` and
+``spi_miso`` low. The table contents are kept. The datapath soft reset
+(``COMMAND.soft_reset``) holds the ``clk`` datapath, the ``adc_clk`` domain
+and the output stage in reset for four ``clk`` cycles and keeps the rest.
+
+.. list-table:: What each reset clears
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Keeps
+   * - ``rst_n`` low
+     - every register, ``cath_sel`` to 0, ``out_clk`` low
+     - sequence, correction and accumulator tables
+   * - ``COMMAND.soft_reset``
+     - sequence pointer, lanes, aperture state, ADC FIFO, output stage and
+       calibration sequencer. An aperture in flight is abandoned and
+       ``out_valid`` drops at once.
+     - registers (``CTRL`` among them), counters, tables and ``cath_sel``.
+       ``out_clk`` keeps running.
+   * - ``spi_cs_n`` high
+     - SPI shift register and bit counter
+     - the last complete command and write data
+
+A soft reset written during memory BIST is ignored. A run that ``CTRL.run``
+requested starts again at entry 0 once the datapath is idle after the soft
+reset.
+
+Each domain is released by a two-register synchronizer on its own clock, so a
+domain whose clock is stopped stays in reset. Counted from the rising edge of
+``rst_n`` at its pad, and given that the edge meets the synchronizers'
+recovery time (otherwise one edge later):
+
+.. list-table:: Release after ``rst_n`` rises
+   :header-rows: 1
+
+   * - Domain
+     - Contents
+     - Leaves reset after
+     - First active edge
+   * - ``clk`` (core and datapath)
+     - register file, counters, sequencer, lanes, calibration, aperture
+       memory, FIFO read side, output formatter up to its output stage, MBIST
+       controller, clock divider
+     - the 2nd rising ``clk`` edge
+     - the 3rd
+   * - ``adc_clk``
+     - ADC capture registers, frame toggle, FIFO write side
+     - the 2nd rising ``adc_clk`` edge
+     - the 3rd
+   * - ``out_clk``
+     - forwarded clock register, on the falling ``clk`` edge
+     - with the core
+     - ``out_clk`` first rises at the falling ``clk`` edge after the 2nd
+       rising edge, then runs at 60 MHz
+   * - ``clk_div2``
+     - output registers
+     - the 5th rising ``clk`` edge (2nd ``clk_div2`` edge)
+     - the 7th rising ``clk`` edge
+   * - ``spi_sck``
+     - SPI shift register, bit counter, holding registers
+     - ``rst_n`` rising itself, without a synchronizer
+     - the first ``spi_sck`` edge of the first transaction
+
+After a soft reset the datapath leaves reset two ``clk`` edges after the four
+reset cycles end, the ``adc_clk`` domain two ``adc_clk`` edges after, and the
+output stage two ``clk_div2`` edges after. The soft reset itself starts within
+8 ``clk`` cycles of the 88th ``spi_sck`` edge of the ``COMMAND`` write.
+
+.. list-table:: First access allowed
+   :header-rows: 1
+
+   * - Access
+     - Earliest
+   * - SPI transaction
+     - 100 ns after ``rst_n`` rises, and at any time after a soft reset. The
+       first transaction after either reset behaves as any other.
+   * - table load
+     - with the first SPI transaction. The tables are undefined after
+       power-up, zero after memory BIST and kept through both resets.
+   * - ``CTRL.run``
+     - once the tables are loaded. The run starts when the datapath is idle
+       and drives entry 0's select code within 16 ``clk`` cycles.
+   * - first ``adc_frame`` marker
+     - 1 us after ``rst_n`` rises with ``adc_clk`` running, and 1 us after
+       the run starts
+   * - first valid output slot
+     - once the first aperture closes, at most 200 ``clk`` cycles after it
+
+The reset tests of the testbench (``reset_rst_n``, ``reset_soft``,
+``reset_clocks``) apply each reset in mid-firing and mid-drain and make an
+access in the first transaction after each reset ends. They pass on the RTL
+and on the final netlist of ``base_eco`` (sign-off ``gatesim``, from three
+random starts and from all ones).
+
+Test
+----
+
+In ``test_mode`` every register is clocked by ``clk`` through the clock
+muxes, each domain's reset follows ``rst_n`` directly and the SPI clear is
+held off. The eight scan chains are stitched by location after global
+placement, and the flow writes their order to
+``build/flow/reports/ihp-sg13g2/pteropod_fes/VARIANT/scan_chains.txt``. An ECO
+variant keeps the chains of the database that it starts from.
+
+.. list-table:: Scan protocol
+   :header-rows: 1
+
+   * - Phase
+     - ``test_mode``
+     - ``scan_enable``
+     - ``rst_n``
+     - ``clk``
+   * - shift
+     - 1
+     - 1
+     - high
+     - 25 MHz (40 ns)
+   * - capture
+     - 1
+     - 0
+     - high
+     - one or more 40 ns pulses
+
+Scan inputs may change from 1.0 ns to 10 ns after the rising ``clk`` edge at
+the pad, and the scan outputs are valid from 10 ns before the next rising
+edge until 1.0 ns after it, as the ``shift`` and ``capture`` constraints time
+them. ``rst_n`` must stay high through shift and capture. Held low, it clears
+every register of every chain and forces every output low, ``out_data``
+included. Released 1.0 ns after a rising ``clk`` edge, the earliest that the
+constraints allow, it has 0.009 ns of removal margin at the slow corner, so a
+pattern that releases ``rst_n`` should do so well after that edge.
+
+.. list-table:: Scan chains (flow report of ``base``)
+   :header-rows: 1
+
+   * - Chain
+     - Scan in
+     - Scan out
+     - Registers
+     - First register
+   * - 0
+     - ``adc_data_a[0]``
+     - ``out_data[0]``
+     - 614
+     - ``u_calibration.u_accumulator.write_data_q[16]``
+   * - 1
+     - ``adc_data_a[1]``
+     - ``out_data[1]``
+     - 613
+     - ``u_calibration.u_accumulator.write_data_q[0]``
+   * - 2
+     - ``adc_data_a[2]``
+     - ``out_data[2]``
+     - 613
+     - ``u_lane_b.taps[6]``
+   * - 3
+     - ``adc_data_a[3]``
+     - ``out_data[3]``
+     - 613
+     - ``u_lane_b.part_high[32]``
+   * - 4
+     - ``adc_data_a[4]``
+     - ``out_data[4]``
+     - 613
+     - ``u_lane_b.part_high[49]``
+   * - 5
+     - ``adc_data_a[5]``
+     - ``out_data[5]``
+     - 613
+     - ``u_clock_control.out_clock``, on the falling ``clk`` edge
+   * - 6
+     - ``adc_data_a[6]``
+     - ``out_data[6]``
+     - 613
+     - ``u_aperture_memory.g_bank[4].u_bank.read_data[0]``
+   * - 7
+     - ``adc_data_a[7]``
+     - ``out_data[7]``
+     - 613
+     - ``u_aperture_memory.g_bank[2].u_bank.write_data_q[0]``
+
+A full load takes 614 shift cycles, 24.6 us at 25 MHz. Chain 5 takes its
+first bit on the falling ``clk`` edge, 20 ns after the rising one, which the
+input timing above covers (10.6 ns of setup margin at the slow corner). In
+``base_eco`` the head of chain 6 misses hold by 0.077 ns at the slow corner
+in ``shift`` and ``capture``, an open item of its sign-off. The second ECO round
+``base_eco_eco`` meets it with 0.006 ns (sign-off slack check only). The scan
+shift simulation of the final netlist passes through all eight chains.
+
+Memory BIST is run over SPI at the functional 120 MHz ``clk``, with
+``test_mode`` and ``scan_enable`` low:
+
+1. Clear ``CTRL.run`` and wait until ``STATUS`` bits 0 to 2 and 6 (running,
+   firing active, drain busy, calibration clearing) are all clear.
+2. Write 1 to ``COMMAND.bist_start`` (``COMMAND`` = 0x2).
+3. Read ``STATUS``. ``bist_refused`` (bit 5) means that the datapath or the
+   calibration was busy and nothing started. ``bist_busy`` (bit 3) is set
+   while BIST runs.
+4. Poll ``STATUS`` until ``bist_done`` (bit 4) is set, then read
+   ``BIST_RESULT``: bit ``i`` is 1 for a memory that failed (0 to 7 banks 0
+   to 7, 8 sequence table, 9 correction table, 10 accumulator memory).
+5. Reload the sequence and correction tables, which BIST leaves at zero.
+
+BIST runs March C- on the 11 memories in five groups (bank pairs, then the
+three tables) and takes at most 25,000 ``clk`` cycles. The testbench's
+``bist`` run measured 175.9 us, about 21,100 cycles, to the last busy status
+of its 4.4 us polling. During BIST, table writes are ignored, table reads
+return 0 and the registers stay accessible.
+
+Power
+-----
+
+.. list-table:: Supplies
+   :header-rows: 1
+
+   * - Supply
+     - Voltage
+     - Pads (numbers of the pad table)
+   * - ``VDD``
+     - 1.2 V, core
+     - 6, 25, 45, 67
+   * - ``VSS``
+     - 0 V, core
+     - 7, 23, 44, 68
+   * - ``IOVDD``
+     - 3.3 V, pad ring
+     - 5, 26, 46, 66
+   * - ``IOVSS``
+     - 0 V, pad ring
+     - 8, 22, 43, 69
+
+Power was computed at the typical corner from the testbench's activity: the
+peak workload (a receive window on both lanes with calibration accumulating
+while the previous aperture drains, 289.1 us to 299.6 us of the ``workload``
+run) and the BIST run (356.6 us to 532.5 us of the ``bist`` run). The
+activity comes from a simulation without cell delays, so glitch power is left
+out. The analysis does not split the pad cells' power between ``IOVDD`` and ``VDD``,
+so the core current counts the core cells and macros alone, and the pad
+current is an estimate with all pad power on ``IOVDD``.
+
+.. list-table:: Power and current, ``base_eco``
+   :header-rows: 1
+
+   * - Run
+     - Total
+     - Core cells and macros
+     - Pad cells
+     - ``VDD`` current (core)
+     - ``IOVDD`` current (estimate)
+   * - peak workload
+     - 106.9 mW
+     - 69.7 mW
+     - 37.2 mW
+     - 58.1 mA, 14.5 mA a pad
+     - 11.3 mA
+   * - memory BIST
+     - 73.8 mW
+     - 66.2 mW
+     - 7.6 mW
+     - 55.2 mA, 13.8 mA a pad
+     - 2.3 mA
+
+The static drop is computed with ideal supplies at eight feed points on each
+core net and no current from the pad cells. The specification's limit is 2%
+at 1.25 times the peak workload's power, which is 1.6% at the simulated
+power. The drop of the package and the board comes on top of these figures.
+
+.. list-table:: Static IR drop, ``base_eco``
+   :header-rows: 1
+
+   * - Run
+     - ``VDD``
+     - ``VSS``
+   * - peak workload
+     - 0.95% (11.4 mV), worst at (1297.2, 1387.6)
+     - 0.74% (8.9 mV), worst at (1412.8, 1587.3)
+   * - memory BIST
+     - 0.78% (9.4 mV)
+     - 0.66% (8.0 mV)
+
+Each core pad drives the supply rail inside the pad ring, and the core ring's
+TopMetal2 straps run out to that rail about every 110 um. The feed points are
+the ends of the two straps nearest each core pad, one on either side of its
+centre, 1 um inside the strap's outer end. The resistance of the rail between
+pad and strap, about 0.1 ohm, is left out. ``make feed-points`` derives them
+from the final database (``scripts/feed_points.tcl``) and prints them as the
+``sources.VDD`` and ``sources.VSS`` lines of the sign-off configuration. On
+``base_eco`` and ``base_eco_eco`` it gives the points below, which are those
+of the sign-off configuration.
+
+.. list-table:: Feed points on TopMetal2 (um)
+   :header-rows: 1
+
+   * - Side
+     - ``VDD`` pad
+     - ``VDD`` points
+     - ``VSS`` pad
+     - ``VSS`` points
+   * - west
+     - 67
+     - (281.0, 1231.0), (281.0, 1450.0)
+     - 68
+     - (301.0, 1193.7), (301.0, 1257.7)
+   * - north
+     - 45
+     - (1372.0, 2332.0), (1543.0, 2332.0)
+     - 44
+     - (1468.0, 2312.0), (1569.7, 2312.0)
+   * - east
+     - 25
+     - (2332.0, 1286.0), (2332.0, 1458.0)
+     - 23
+     - (2312.0, 1140.7), (2312.0, 1226.7)
+   * - south
+     - 6
+     - (1111.5, 281.0), (1276.5, 281.0)
+     - 7
+     - (1325.7, 301.0), (1394.7, 301.0)
 
 Constraints
 -----------
@@ -79,16 +426,55 @@ serves every mode.
 Views
 -----
 
-``make views`` writes the hand-off views from the final database into
-``build/views``: the GDS with seal ring and fill, a LEF abstract, Liberty at
-the slow, typical and fast corners, the final netlist, SPEF for each corner,
-the SDC of each mode and the pinout. None of them is committed, since each is
-rebuilt from the committed sources.
+``make views FLOW_VARIANT=NAME`` writes the hand-off views of a variant from
+its final database and sealed GDS into ``build/flow/views/NAME``
+(``flow/views.mk``). It reads both as they stand and never rebuilds them, so
+``make gds`` comes first. ``VIEWS_ODB`` and ``VIEWS_GDS`` may name other
+files. None of the views is committed.
 
-Test
-----
+.. list-table::
+   :header-rows: 1
 
-Scan uses eight chains from ``adc_data_a[i]`` to ``out_data[i]`` with
-``test_mode`` high and ``scan_enable`` high for shift. Chain lengths and
-order are written by the flow (``build/flow/reports/.../scan_chains.txt``).
-Memory BIST is started over SPI; see the interface chapter.
+   * - File
+     - Content
+     - Check in ``make views``
+   * - ``pteropod_fes.gds``
+     - the sealed and filled GDS
+     - its top cell's bounding box equals the LEF outline
+   * - ``pteropod_fes.lef``
+     - abstract: the die outline, every bond pad as a pin on TopMetal2 (the
+       four pads of a supply as four ports of one pin), every routing layer
+       blocked over the die
+     - as above
+   * - ``pteropod_fes_lvs.v``
+     - final netlist with supply connections and every cell, for LVS
+     - links to the kit's LEF views with every supply pin connected
+   * - ``pteropod_fes_sim.v``
+     - final netlist for simulation, without the cells that drive nothing
+       (fill, decap, antenna diodes, supply pads, pad fillers and corners,
+       bond pads)
+     - reads back with the typical Liberty and each mode's SDC with every
+       object matched
+   * - ``pteropod_fes_func.sdc``, ``_mbist``, ``_shift``, ``_capture``
+     - each mode's constraints as sign-off reads them, the files they source
+       written in place
+     - as above
+   * - ``pteropod_fes_slow.spef``, ``_typ``, ``_fast``
+     - parasitics at each corner, the RC scaled by 1.11 (slow) and 0.89
+       (fast) as sign-off extracts them
+     -
+   * - ``pteropod_fes_slow.lib``, ``_typ``, ``_fast``
+     - timing model of the ``func`` mode, each written in a session with its
+       corner alone
+     - each reads back, and the ``clk`` insertion delay falls from slow to
+       fast
+   * - ``pteropod_fes_pinout.rst``
+     - the pad table of this chapter
+     - every pad is a port of the RTL top and every port has a pad
+
+``make pinout`` writes the pad table of this chapter (``doc/pinout.rst``)
+from the final database of ``FLOW_VARIANT``.
+
+The gate-level simulation of sign-off writes its own netlist from the same
+final database. It differs from ``pteropod_fes_sim.v`` only by the antenna
+diodes (193 in ``base_eco``) and the 76 bond pads, which have no function.
