@@ -63,8 +63,9 @@ First review
      - The bank row did not fit the core and the east column faced half of
        the east pads.
      - high
-     - ADC corner 140 um, spine 140 um, east channel 40 um; the 1,890 um row
-       sets the smallest core side; the output stage sits south of the array.
+     - ADC corner 115 um, spine 140 um, east channel 40 um, so the 1,864 um
+       row fits the 52% core of 1,869 um; the output stage sits south of the
+       array.
      - floorplan run, the placement check in CI and the layout picture;
        both routed databases route with no overflow around the bank row
        (runs/first_signoff.rst, runs/base_signoff.rst)

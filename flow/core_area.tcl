@@ -1,4 +1,4 @@
-# Square core at 52% utilization of standard cells and macros, or the bank row if that is wider.
+# Square core at 52% utilization of standard cells and macros.
 # Synthesis buffers are left out of the cell area, because the floorplan removes them.
 set utilization 0.52
 set block [ord::get_db_block]
@@ -17,10 +17,6 @@ foreach inst [$block getInsts] {
 }
 set side [expr {sqrt(($cell_area + $macro_area) / $utilization)}]
 
-# bank row: ADC corner, bank, spine, bank, east channel
-set bank [[ord::get_db] findMaster RM_IHPSG13_1P_512x64_c2_bm_bist]
-set bank_row [expr {140 + 2 * [ord::dbu_to_microns [$bank getWidth]] + 140 + 40}]
-set side [expr {max($side, $bank_row)}]
 
 # site grid
 foreach lib [[ord::get_db] getLibs] {
@@ -44,6 +40,14 @@ set core_x [round_up $margin $site_width]
 set core_y [round_up $margin $row_height]
 set core_width [round_up $side $site_width]
 set core_height [round_up $side $row_height]
+
+# The bank row (ADC corner, bank, spine, bank, east channel) must fit the core as sized: the
+# strips are planned for it, and a wider core would leave the outline target.
+set bank [[ord::get_db] findMaster RM_IHPSG13_1P_512x64_c2_bm_bist]
+set bank_row [expr {115 + 2 * [ord::dbu_to_microns [$bank getWidth]] + 140 + 40}]
+if { $bank_row > $core_width } {
+  error [format "core area: the bank row needs %.2f um, the core is %.2f um" $bank_row $core_width]
+}
 set die [expr {ceil(max($core_x + $core_width, $core_y + $core_height) + $margin)}]
 
 set ::env(DIE_AREA) "0 0 $die $die"

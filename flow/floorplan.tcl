@@ -31,12 +31,18 @@ proc place_on_grid { inst x y orientation } {
   $inst setPlacementStatus FIRM
 }
 
-# keep-out around a macro
+# Keep-out around a macro, as four strips: a blockage over the macro itself is counted twice in
+# the macro placer's area check, which then fails (MPL-0065) although every macro is placed here.
 proc add_halo { inst halo_x halo_y } {
   set box [$inst getBBox]
-  create_blockage -region [list \
-    [expr {[microns [$box xMin]] - $halo_x}] [expr {[microns [$box yMin]] - $halo_y}] \
-    [expr {[microns [$box xMax]] + $halo_x}] [expr {[microns [$box yMax]] + $halo_y}]]
+  set left [microns [$box xMin]]
+  set bottom [microns [$box yMin]]
+  set right [microns [$box xMax]]
+  set top [microns [$box yMax]]
+  create_blockage -region [list [expr {$left - $halo_x}] [expr {$bottom - $halo_y}] $left [expr {$top + $halo_y}]]
+  create_blockage -region [list $right [expr {$bottom - $halo_y}] [expr {$right + $halo_x}] [expr {$top + $halo_y}]]
+  create_blockage -region [list $left [expr {$bottom - $halo_y}] $right $bottom]
+  create_blockage -region [list $left $top $right [expr {$top + $halo_y}]]
 }
 
 # bank array: 2 columns by 4 rows in the north. Rows A and B face each other across channel N,
@@ -48,7 +54,7 @@ if { [llength $banks] != 8 } {
 set bank_width [microns [[[lindex $banks 0] getMaster] getWidth]]
 set bank_height [microns [[[lindex $banks 0] getMaster] getHeight]]
 
-set adc_corner 140
+set adc_corner 115
 set spine 140
 set channel 100
 set back_strip 30

@@ -75,12 +75,11 @@ foreach inst $macros {
   }
 }
 
-# utilization: the core is sized for 52% or by the bank row, whichever is larger
+# utilization: the core is sized for 52%
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
-set bank_row [expr {140 + 784.48 + 140 + 784.48 + 40}]
 check {$utilization <= 60.0} "utilization is [format %.1f $utilization]%, above 60%"
 check {$utilization >= 45.0} "utilization is [format %.1f $utilization]%, the core is oversized"
-check {$core_width <= $bank_row + 4.0 || $utilization >= 50.0} "core is wider than the bank row needs at [format %.1f $utilization]%"
+check {$utilization >= 51.5} "core is wider than 52% utilization needs at [format %.1f $utilization]%"
 
 # banks in the north, two columns by four rows, pins facing across the channels
 set rows {}
@@ -102,7 +101,7 @@ foreach {first second} $rows {
   incr row
 }
 set west_edge [expr {min([lindex [lindex $rows 0] 1], [lindex [lindex $rows 1] 1])}]
-check {abs($west_edge - $core_left - 140) < 4.0} "bank array starts [expr {$west_edge - $core_left}] um from the west edge, not the 140 um ADC corner"
+check {abs($west_edge - $core_left - 115) < 4.0} "bank array starts [expr {$west_edge - $core_left}] um from the west edge, not the 115 um ADC corner"
 
 # tables on the south edge: correction MX in the south-west corner, sequence MX east of it,
 # accumulator R0 above the correction table

@@ -101,3 +101,10 @@ max = 16384
 [[goal]]
 figure = "bench_max_select_latency_cycles"
 max = 8
+
+# outline at RTL freeze: a square core at 52% starting utilization of the frozen netlist (463,797 um2
+# of cells without synthesis buffers, 1,352,287 um2 of macros), 1,868.8 um on the site and row grid,
+# with seal ring, pad and core ring of 360 um a side, gives a die of 2,594 um square
+[[goal]]
+figure = "die_area_um2"
+max = 6728836
