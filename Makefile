@@ -1,9 +1,15 @@
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
-FLOW_VARIANT ?= base
+FLOW_VARIANT ?= chip
 WORK_HOME := $(CURDIR)/build/flow
 STAMPS := $(WORK_HOME)/stamps/$(FLOW_VARIANT)
 RESULTS := $(WORK_HOME)/results/ihp-sg13g2/pteropod_fes/$(FLOW_VARIANT)
+
+# An ECO round is a variant of its own (flow/eco.mk): NAME_eco1, NAME_eco2 and so on, the last one
+# NAME_eco. ECO_ROUND is its number, and empty for any other variant.
+ECO_ROUNDS ?= 2
+ECO_ROUND := $(strip $(if $(filter %_eco,$(FLOW_VARIANT)),$(ECO_ROUNDS), \
+  $(foreach round,1 2 3 4 5 6 7 8 9,$(if $(filter %_eco$(round),$(FLOW_VARIANT)),$(round)))))
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_HOME=$(FLOW_HOME) \
@@ -52,14 +58,15 @@ scan-sim: $(RESULTS)/6_final.odb
 # SIGNOFF_ARGS passes options to the sign-off command, such as --record or -j.
 SIGNOFF_ARGS ?=
 
-# The whole sign-off: the chip rebuilt to its routed database, the ECO on it (flow/eco.mk), the
-# ECO variant's sealed GDS and views, the sign-off command (signoff/pteropod_fes.toml reads the
-# ECO variant), then the project's own checks. Every step runs even when one before it fails, and
-# the target fails at the end.
+# The whole sign-off: the chip rebuilt to its routed database, the ECO rounds on it (flow/eco.mk),
+# the last round's sealed GDS and views, the sign-off command (signoff/pteropod_fes.toml reads that
+# round's variant), then the project's own checks. Every step runs even when one before it fails,
+# and the target fails at the end.
 FINAL_VARIANT = $(FLOW_VARIANT)_eco
 FINAL_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/pteropod_fes/$(FINAL_VARIANT)
 
 signoff: stamps
+	$(MAKE) final
 	$(MAKE) eco
 	$(MAKE) FLOW_VARIANT=$(FINAL_VARIANT) gds views
 	status=0; \
@@ -103,6 +110,9 @@ FLOORPLAN_INPUTS = $(wildcard $(addprefix flow/,core_area.tcl pad_ring.tcl floor
   make_tracks.tcl fastroute.tcl scan_replace.tcl layer_rc.tcl))
 PLACE_INPUTS = $(wildcard $(addprefix flow/,pre_global_place.tcl post_global_place.tcl scan_stitch.tcl \
   spares.tcl detail_place.tcl))
+CTS_INPUTS = flow/backend_config.mk $(wildcard $(addprefix flow/,pre_cts.tcl cts.tcl hold.tcl)) \
+  scripts/delay_cells.tcl
+ROUTE_INPUTS = $(wildcard $(addprefix flow/,pre_global_route.tcl global_route.tcl decap.tcl antenna.tcl))
 
 # A stage whose inputs changed in content is cleaned, so that ORFS rebuilds it and every
 # later stage; ORFS alone goes by file times and ignores flow/config.mk.
@@ -121,9 +131,16 @@ define check_stage
 	fi
 endef
 
+# An ECO round has a stage of its own instead, whose stamp flow/eco.mk keeps.
+ifeq ($(ECO_ROUND),)
 stamps:
 	$(call check_stage,synthesis,synth,$(SYNTH_INPUTS))
 	$(call check_stage,floorplan,floorplan,$(FLOORPLAN_INPUTS))
 	$(call check_stage,placement,place,$(PLACE_INPUTS))
+	$(call check_stage,cts,cts,$(CTS_INPUTS))
+	$(call check_stage,route,route,$(ROUTE_INPUTS))
+else
+stamps: $(STAMPS)/eco
+endif
 
 include flow/backend.mk

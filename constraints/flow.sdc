@@ -31,3 +31,7 @@ set_input_delay -clock clk -min 1.0 -add_delay [get_ports {adc_data_a[0] adc_dat
 # the repair.
 unset_path_exceptions -hold -from [get_ports rst_n]
 set_input_delay -clock clk -min 1.0 -add_delay [get_ports rst_n]
+# The divided clock exists in the functional mode only, where rst_n is out of hold, so its removal
+# against clk_div2 is no check of any mode. Repaired, it put 11 delay cells on the rst_n trunk that
+# cost 6.28 ns of recovery.
+set_false_path -hold -from [get_ports rst_n] -to [get_clocks clk_div2]

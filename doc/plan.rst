@@ -251,16 +251,25 @@ second, one to ``cath_sel``. That is about 6 cycles against the specification's
 Floorplan
 ~~~~~~~~~
 
-The macros cover 8 x 150,102 + 3 x 50,489 = 1,352,290 um2. The first
-synthesis gives 479,052 um2 of standard cells without the buffers that ABC
-inserts, so 52% utilization needs (1.352 + 0.479) / 0.52 = 3.521 mm2, a core
-of 1,876.5 um square. The bank row needs 140 (ADC corner) + 784.48 + 140
-(spine) + 784.48 + 40 (east channel) = 1,889 um, which is more, so the bank
-row sets the core: 1,889.28 x 1,890.0 um on whole sites and rows. The pad ring
-takes 320 um a side (seal ring 70, bond pad 70, pad 180) and the core ring
-about 40 um, so the die is 2,613 um square. A side then holds up to 24 pads at
-80 um, and the ring is not pad-limited. Placed utilization, cells and macros
-over the core, is 55%.
+The macros cover 8 x 150,102 + 3 x 50,489 = 1,352,287 um2. The frozen netlist
+has 463,797 um2 of standard cells without the buffers that ABC inserts, so 52%
+utilization needs (1.352 + 0.464) / 0.52 = 3.492 mm2, a core of 1,868.8 um
+square, which is 1,869.12 x 1,871.1 um on whole sites and rows. The core is
+sized from the cells alone, and the floorplan fails if the bank row does not
+fit it.
+
+The bank row is 115 (ADC corner) + 784.48 + 140 (spine) + 784.48 + 40 (east
+channel) = 1,864.0 um, which leaves 5 um. The 20 um that the 52% core takes
+from the earlier 1,889 um row come from the ADC corner. In the placed ``base``
+database the ADC corner held 87 cells over the height of the bank array, 1%
+of its area, and carries only the write feed to the west column. The spine
+was 16% full of cells and its congestion map reached 80 to 90% of its tracks
+(finding R9), and the east channel carries the routes to the north-east pads.
+The pad ring takes 320 um a side (seal ring 70, bond pad 70, pad 180) and the
+core ring 40 um, so the die is 2,594 um square (6,728,836 um2). A side holds
+1,954 um of pads between its corner cells, so the north and east sides take
+their 23 pads at a pitch of 85 um. Placed utilization, cells and macros over
+the core with scan and taps, is 55.4%.
 
 .. list-table::
    :header-rows: 1
@@ -282,7 +291,7 @@ over the core, is 55%.
      - between the bank columns, 140 um
      - write broadcast to the east column, read bus
    * - ADC corner
-     - west of the array, 140 um
+     - west of the array, 115 um
      - ``adc_capture``, write feed to the west column
    * - east channel
      - east of the array, 40 um
@@ -311,12 +320,33 @@ Clock tree
 ~~~~~~~~~~
 
 ``clk`` enters at the south-east corner, the corner farthest from the ADC
-lanes and most banks. The farthest sink is about 3.4 mm of routing away. The
-estimate is 0.3 ns for the pad, 1.0 to 1.2 ns for the trunk on upper metal to
-the spine's south mouth and 1.0 ns for the local tree, about 2.5 ns against
-the 3.5 ns cap. The SRAM clock pins are balanced to the registers that
-capture their data and may run up to 0.3 ns early. Leaves are clustered by 8
-or fewer (the Liberty fanout limit).
+lanes and most banks. The tree is built to a plan (``flow/pre_cts.tcl``),
+which finds its sinks by query:
+
+- a trunk of seven buffers from the pad to the spine's south mouth, one every
+  250 um;
+- at the mouth, four branches: up the spine to a root in the middle of
+  channel N, to a root in the middle of channel S, to a root at the centre of
+  the south logic and tables, and to the test clock muxes of the ADC, SPI and
+  divided domains;
+- below each root, a tree that the tree builder clusters over that group's
+  sinks alone, eight or fewer to a leaf (the Liberty fanout limit).
+
+The registers of channels N and S and the spine beside them hang on their
+channel's root, every other ``clk`` register on the south root. Left to
+itself, the tree builder centred one tree on the whole core and legalized the
+buffers meant for the bank array below it, so the channels' leaves hung on
+wires of up to 850 um and arrived 0.4 to 0.6 ns after the south.
+
+After the trees are built, each of the three ``clk`` branches is delayed by
+buffers before its root until the middle of its sinks' arrivals meets the
+latest branch's (``flow/cts.tcl``). Each SRAM clock pin gets a buffer of its
+own on the tree net one level above the leaf that clocks the registers on its
+read data, so it arrives with them; the check allows it to run up to 0.3 ns
+early. The test clock muxes stay early: their domains are timed against the
+tester's inputs at the pads in shift and capture. The estimate is 0.5 ns for
+the pad, 1.0 ns for the trunk and 1.3 to 1.5 ns for a branch and its tree,
+about 2.9 ns against the 3.5 ns cap.
 
 Power
 ~~~~~

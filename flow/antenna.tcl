@@ -2,8 +2,9 @@
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_unrepaired.odb
 
 # Antenna repair after detailed routing
-# Decap fills every gap of four sites or more, so the diodes go where the plain fill cells stood:
-# those are taken out first, and the fill step puts them back into what is left.
+# Decap fills every gap of four sites or more, so the diodes go where plain fill cells stood and
+# where decap beside a violating gate is taken out. Decap goes back into what the diodes leave
+# before the router runs again.
 set block [ord::get_db_block]
 set fill_removed 0
 foreach inst [$block getInsts] {
@@ -14,10 +15,65 @@ foreach inst [$block getInsts] {
 }
 puts "antenna: $fill_removed plain fill cells taken out"
 
+set report $::env(REPORTS_DIR)/5_2_antenna_violations.rpt
 set round 0
-while { [check_antennas] && $round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
+while { [check_antennas -report_violating_nets -report_file $report] && $round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
+  # decap within 10 um of each gate that breaks the rule
+  set gates {}
+  set file [open $report]
+  while { [gets $file line] >= 0 } {
+    if { [regexp {^\s*Pin:\s+(\S+)/(\S+)} $line -> inst_name pin_name] } {
+      lappend gates $inst_name
+    }
+  }
+  close $file
+  if { [llength $gates] == 0 } {
+    error "antenna: no gate read from $report"
+  }
+  set reach [expr {10 * [$block getDbUnitsPerMicron]}]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set decaps [dict create]
+  foreach inst [$block getInsts] {
+    if { [string match DECAP_* [$inst getName]] } {
+      dict lappend decaps [expr {[[$inst getBBox] yMin] / $row_height}] $inst
+    }
+  }
+  set decap_removed 0
+  foreach name [lsort -unique $gates] {
+    # the report leaves out the escapes of bus indices that the database keeps
+    set gate [$block findInst $name]
+    if { $gate == "NULL" } {
+      set gate [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if { $gate == "NULL" } {
+      error "antenna: no instance $name"
+    }
+    set box [$gate getBBox]
+    set first_row [expr {([$box yMin] - $reach) / $row_height}]
+    set last_row [expr {([$box yMax] + $reach) / $row_height}]
+    for { set row $first_row } { $row <= $last_row } { incr row } {
+      if { ![dict exists $decaps $row] } {
+        continue
+      }
+      set kept {}
+      foreach inst [dict get $decaps $row] {
+        set decap [$inst getBBox]
+        if { [$decap xMax] >= [$box xMin] - $reach && [$decap xMin] <= [$box xMax] + $reach } {
+          odb::dbInst_destroy $inst
+          incr decap_removed
+        } else {
+          lappend kept $inst
+        }
+      }
+      dict set decaps $row $kept
+    }
+  }
+  puts "antenna: round $round, [llength [lsort -unique $gates]] gates, $decap_removed decap cells taken out"
+
   # with margin, so that the rerouted nets do not break the rule again in the next round
-  repair_antennas -ratio_margin 10
+  repair_antennas -ratio_margin 30
+  filler_placement -prefix DECAP_ $::env(DECAP_FILL_CELLS)
+  global_connect
   check_placement
   detailed_route {*}$::all_args
   incr round

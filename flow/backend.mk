@@ -11,26 +11,35 @@ PDK_ROOT ?= /opt/pdk
 .PHONY: cts route final gds views checks check-spares check-decap check-utilization check-clock-tree
 
 # clock tree, then routing: each stage reads the database that the one before it saved
-cts: $(RESULTS)/4_cts.odb
+cts: stamps $(RESULTS)/4_cts.odb
 
 $(RESULTS)/3_place.odb:
 	$(MAKE) place
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/pre_cts.tcl flow/cts.tcl flow/backend_config.mk
-	$(ORFS) do-cts
+# Hold is repaired in sessions of one corner each (flow/hold.tcl): fast, then slow with setup,
+# then fast again for what the setup repair took back.
+HOLD_SESSION = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold.tcl
 
-$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/pre_global_route.tcl flow/global_route.tcl
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb
+	rm -f $@
+	$(ORFS) do-4_1_cts
+	$(HOLD_SESSION) RUN_LOG_NAME_STEM=4_2_hold_fast CORNERS=fast HOLD_INPUT=4_1_cts HOLD_OUTPUT=4_2_hold_fast
+	$(HOLD_SESSION) RUN_LOG_NAME_STEM=4_3_hold_slow CORNERS=slow HOLD_INPUT=4_2_hold_fast HOLD_OUTPUT=4_3_hold_slow
+	$(HOLD_SESSION) RUN_LOG_NAME_STEM=4_4_hold_fast CORNERS=fast HOLD_INPUT=4_3_hold_slow HOLD_OUTPUT=4_cts
+	test -f $@
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb
 	$(ORFS) do-grt
 
-route: $(RESULTS)/5_route.odb
+route: stamps $(RESULTS)/5_route.odb
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb flow/decap.tcl
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # final database and the flow's GDS
-final: $(RESULTS)/6_final.odb
+final: stamps $(RESULTS)/6_final.odb
 
-ifeq ($(filter %_eco,$(FLOW_VARIANT)),)
+ifeq ($(ECO_ROUND),)
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 	$(ORFS) do-final
 endif
@@ -69,17 +78,7 @@ $(RESULTS)/pteropod_fes.gds: $(RESULTS)/6_final.gds flow/finish_gds.py flow/fill
 	  >$(BACKEND_LOGS)/7_4_merge_fill.log 2>&1
 	mv $@.tmp.gds $@
 
-# hand-off views: GDS, netlist, constraints of every mode, and for each corner its parasitics
-# and Liberty model; the LEF abstract and the pinout come with the typical corner
-views: $(RESULTS)/pteropod_fes.gds $(RESULTS)/6_final.odb
-	mkdir -p $(VIEWS)
-	cp $(RESULTS)/pteropod_fes.gds $(RESULTS)/6_final.v $(VIEWS)/
-	cp constraints/*.sdc $(VIEWS)/
-	for corner in slow typ fast; do \
-	  CORNER=$$corner VIEWS=$(VIEWS) ODB=$(RESULTS)/6_final.odb FLOW_HOME=$(FLOW_HOME) \
-	    $(OPENROAD) -no_init -threads 4 -exit flow/views.tcl >$(BACKEND_LOGS)/7_views_$$corner.log 2>&1 \
-	    || { tail -20 $(BACKEND_LOGS)/7_views_$$corner.log; exit 1; }; \
-	done
+include flow/views.mk
 
 # the project's own checks of targets that sign-off does not measure
 checks: check-spares check-decap check-utilization check-clock-tree

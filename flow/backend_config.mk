@@ -13,8 +13,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts.tcl
 export CONSTRAINTS_SDC = $(PROJECT_ROOT)/constraints/flow.sdc
 
-# Hold is repaired at both corners. Setup keeps margin for the estimate's error against extraction
-# (a median of 12% a net with flow/layer_rc.tcl, more on nets that the detailed router detours).
+# Hold is repaired with one corner loaded at a time (flow/hold.tcl). Setup keeps margin for the
+# estimate's error against extraction (a median of 12% a net with flow/layer_rc.tcl, more on nets
+# that the detailed router detours).
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.2
 

@@ -67,36 +67,141 @@ dict for {name iterms} $memory_pins {
 }
 global_connect
 
-# Timing repair after the tree, against the propagated clocks. The flow has dropped SDC_FILE by
-# this stage, so the constraints are read from CONSTRAINTS_SDC.
+# branch balancing
+# Each branch of the planned tree is delayed until the middle of its sinks' arrivals meets the
+# latest branch's, by buffers before its root. The test clock muxes of the ADC and SPI domains stay
+# early: delayed to clk's arrival, their registers missed hold by 0.6 ns at the slow corner on the
+# scan and capture inputs, which the tester times from the clk pad.
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+sta::find_timing_cmd 1
 
+proc clock_sinks { net } {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if { [$master isSequential] || [$master getType] == "BLOCK" } {
+      lappend sinks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    } elseif { [string match clkbuf* [$inst getName]] || [string match clkinv* [$inst getName]] } {
+      set output [$inst findITerm X]
+      if { $output == "NULL" } {
+        set output [$inst findITerm Y]
+      }
+      lappend sinks {*}[clock_sinks [$output getNet]]
+    }
+  }
+  return $sinks
+}
+
+# latest arrival of a clock's rising edge at a pin
+proc clock_arrival { pin clock_name } {
+  set latest ""
+  foreach vertex [$pin vertices] {
+    foreach transition {rise fall} {
+      set iterator [$vertex path_iterator $transition max]
+      while { [$iterator has_next] } {
+        set path [$iterator next]
+        if { [string match "*max $clock_name ^ (clock prop)*" [$path tag]] } {
+          set time [expr {[$path arrival] * 1e9}]
+          if { $latest == "" || $time > $latest } {
+            set latest $time
+          }
+        }
+      }
+      $iterator finish
+    }
+  }
+  return $latest
+}
+
+set block [ord::get_db_block]
+set branches {}
+dict for {group root} $::clock_roots {
+  dict set branches $group [list [get_pins [$root getName]/A] [clock_sinks [[$root findITerm X] getNet]]]
+}
+
+proc branch_window { sinks } {
+  set earliest ""
+  set latest ""
+  foreach pin $sinks {
+    set time [clock_arrival $pin clk]
+    if { $time == "" } {
+      continue
+    }
+    if { $earliest == "" || $time < $earliest } {
+      set earliest $time
+    }
+    if { $latest == "" || $time > $latest } {
+      set latest $time
+    }
+  }
+  return [list $earliest $latest]
+}
+
+set balance_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+set balance_cells 0
+for { set round 0 } { $round < 8 } { incr round } {
+  set target ""
+  dict for {group entry} $branches {
+    lassign [branch_window [lindex $entry 1]] earliest latest
+    if { $earliest == "" } {
+      error "cts: no clk arrival on the $group branch"
+    }
+    set middle($group) [expr {($earliest + $latest) / 2}]
+    set window($group) [format "%.3f to %.3f" $earliest $latest]
+    if { $target == "" || $middle($group) > $target } {
+      set target $middle($group)
+    }
+  }
+  # a buffer here adds about 0.1 ns, so each early branch gets one for every 0.12 ns it lacks
+  set delayed 0
+  dict for {group entry} $branches {
+    set deficit [expr {$target - $middle($group)}]
+    if { $deficit <= 0.05 } {
+      continue
+    }
+    set count [expr {max(1, int($deficit / 0.12))}]
+    puts "cts: round $round, $group at [format %.3f $middle($group)] ns against [format %.3f $target], $count buffers"
+    for { set step 0 } { $step < $count } { incr step } {
+      set root_pin [sta::sta_to_db_pin [lindex $entry 0]]
+      set upstream [$root_pin getNet]
+      set buffer [odb::dbInst_create $block $balance_buffer clkbuf_balance_$balance_cells]
+      set net [odb::dbNet_create $block clk_balance_$balance_cells]
+      $net setSigType CLOCK
+      $root_pin disconnect
+      $root_pin connect $net
+      [$buffer findITerm A] connect $upstream
+      [$buffer findITerm X] connect $net
+      lassign [$root_pin getAvgXY] found x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr balance_cells
+    }
+    incr delayed
+  }
+  if { $delayed == 0 } {
+    break
+  }
+  estimate_parasitics -placement
+  sta::find_timing_cmd 1
+}
+dict for {group entry} $branches {
+  puts "cts: branch $group, clk at $window($group) ns"
+}
+puts "cts: $balance_cells balancing buffers"
+utl::metric_int "cts__design__instance__count__balance_buffer" $balance_cells
+
+# setup repair after the tree; hold is repaired in sessions of one corner each (flow/hold.tcl)
 repair_timing_helper -setup
-
-# hold, without the output port
-# With both corners loaded, out_clk takes the slow corner's latency up to its divider at the fast
-# corner too, so out_* read a hold miss of 4.3 ns that sign-off, one corner at a time, does not see.
-# The repair stalled on it and added 1,946 delay cells elsewhere; the port is judged at sign-off.
-set output_port [get_ports {out_valid out_aperture out_data*}]
-set_false_path -hold -to $output_port
-repair_timing_helper -hold
-unset_path_exceptions -hold -to $output_port
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
-
-# hold cells added by the repair
-set hold_cells 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if { [string match hold* [$inst getName]] } {
-    incr hold_cells
-  }
-}
-utl::metric_int "cts__design__instance__count__hold_buffer" $hold_cells
-puts "cts: $hold_cells hold cells"
 
 report_worst_slack -max
 report_tns -max

@@ -68,7 +68,8 @@ foreach net [$block getNets] {
 
 # edits
 # The edit list calls the procedures of flow/eco_edits.tcl; the nets whose pins they change are
-# routed again below. Its timing was forecast one corner at a time by scripts/eco_forecast.tcl.
+# routed again below. The query that wrote it (flow/eco_find.sh) timed it one corner and mode a
+# session.
 # The edits' nets are timed from their Steiner trees: the resizer's commands would take the global
 # routes that the router builds from the stored routing, which it cannot do for every net of a
 # routed design (GRT-0703). They select that source on any routed design, so the check for routing

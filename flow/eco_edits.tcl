@@ -162,17 +162,23 @@ namespace eval eco {
     note "$cell at ($x, $y) drives [llength $loads] loads of $net_name"
   }
 
-  # A diode beside an input pin, on its net.
-  proc diode_at { pin } {
+  # A diode beside an input pin, on its net: at the place given in microns (a free site that the
+  # ECO's legalizer keeps), or else at the pin, from where the legalizer moves it.
+  proc diode_at { pin { x {} } { y {} } } {
     variable serial
     set iterm [find_iterm $pin]
     set inst [$iterm getInst]
     set master [[ord::get_db] findMaster sg13g2_antennanp]
     mark [$iterm getNet]
     set diode [odb::dbInst_create [block] $master eco_diode_[incr serial]]
-    lassign [$iterm getAvgXY] found x y
-    if { !$found } {
-      lassign [$inst getLocation] x y
+    if { $x != {} } {
+      set x [ord::microns_to_dbu $x]
+      set y [ord::microns_to_dbu $y]
+    } else {
+      lassign [$iterm getAvgXY] found x y
+      if { !$found } {
+        lassign [$inst getLocation] x y
+      }
     }
     $diode setLocation $x $y
     $diode setPlacementStatus PLACED

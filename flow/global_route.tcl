@@ -1,9 +1,9 @@
-# hold endpoints that the repair leaves
-# The repair stops at the output port and the clk_div2 paths, whose fast-corner latency is taken
-# from the slow corner while both corners are loaded, and leaves a few real misses behind them (the
-# tables' BIST data, SPI inputs). Each such endpoint gets a delay cell before its pin, a round at a
-# time, while its setup slack allows.
-set hold_margin $::env(HOLD_SLACK_MARGIN)
+# hold endpoints
+# Hold changes little from the tree's sessions to here. Each endpoint below the margin gets a delay
+# cell before its pin, a round at a time, while its setup slack allows. The output port and the
+# clk_div2 paths are left out, since their fast-corner latency is the slow corner's while both
+# corners are loaded.
+set hold_margin $::flow_hold_margin
 set delay_cell sg13g2_dlygate4sd3_1
 set hold_cells 0
 for { set round 1 } { $round <= 4 } { incr round } {
@@ -61,7 +61,7 @@ report_worst_slack -min
 # Routes from the detailed router run longer than the global route's, and diodes can be placed
 # only now, before decap fills the rows. With a margin of 20, 35 nets still broke the rule after
 # detailed routing, and each of the three repair rounds that followed took 24 minutes.
-repair_antennas -ratio_margin 30 -iterations 5
+repair_antennas -ratio_margin 50 -iterations 5
 check_placement
 
 # congestion maps of the core and of the spine, from the global route

@@ -2,7 +2,8 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-results=build/flow/results/ihp-sg13g2/pteropod_fes/base
+variant=$(awk '$1 == "FLOW_VARIANT" && $2 == "?=" { print $3 }' Makefile)
+results=build/flow/results/ihp-sg13g2/pteropod_fes/$variant
 passed=0
 failed=0
 failures=()

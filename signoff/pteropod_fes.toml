@@ -7,7 +7,7 @@ patience = 4
 # the ECO variant of the flow's results (ORFS, WORK_HOME = build/flow; flow/eco.mk); the GDS is the
 # sealed and filled one
 [vars]
-results = "build/flow/results/ihp-sg13g2/pteropod_fes/base_eco"
+results = "build/flow/results/ihp-sg13g2/pteropod_fes/chip_eco"
 
 [files]
 synth = "$results/1_2_yosys.v"
@@ -108,9 +108,10 @@ to_ns = "peak_end_ns"
 # The grid is fed only at the core supply pads. Each pad drives the pad ring's supply rail, which is
 # inside the pad cells, and the core ring's straps join that rail every 110 um or so: the sources
 # are the strap ends on either side of each pad, where the database's wiring begins (read from the
-# routed database; the rail's own resistance, about 0.1 ohm to each strap, is left out).
-sources.VDD = [["TopMetal2", 281.0, 1231.0], ["TopMetal2", 281.0, 1450.0], ["TopMetal2", 1372.0, 2332.0], ["TopMetal2", 1543.0, 2332.0], ["TopMetal2", 2332.0, 1286.0], ["TopMetal2", 2332.0, 1458.0], ["TopMetal2", 1111.5, 281.0], ["TopMetal2", 1276.5, 281.0]]
-sources.VSS = [["TopMetal2", 301.0, 1193.7], ["TopMetal2", 301.0, 1257.7], ["TopMetal2", 1468.0, 2312.0], ["TopMetal2", 1569.7, 2312.0], ["TopMetal2", 2312.0, 1140.7], ["TopMetal2", 2312.0, 1226.7], ["TopMetal2", 1325.7, 301.0], ["TopMetal2", 1394.7, 301.0]]
+# routed database by make feed-points; the rail's own resistance, about 0.1 ohm to each strap, is
+# left out).
+sources.VDD = [["TopMetal2", 281.0, 1222.0], ["TopMetal2", 281.0, 1439.0], ["TopMetal2", 1361.0, 2313.0], ["TopMetal2", 1531.0, 2313.0], ["TopMetal2", 2313.0, 1277.0], ["TopMetal2", 2313.0, 1446.0], ["TopMetal2", 1104.5, 281.0], ["TopMetal2", 1267.5, 281.0]]
+sources.VSS = [["TopMetal2", 301.0, 1185.7], ["TopMetal2", 301.0, 1248.7], ["TopMetal2", 1456.0, 2293.0], ["TopMetal2", 1557.7, 2293.0], ["TopMetal2", 2293.0, 1133.7], ["TopMetal2", 2293.0, 1218.7], ["TopMetal2", 1316.7, 301.0], ["TopMetal2", 1384.7, 301.0]]
 
 # a fault in one bank's data path must show in memory BIST's result
 [[fault]]

@@ -1,0 +1,85 @@
+#!/bin/bash
+# The ECO query: the edit list of one round from the routed database's own reports.
+#   flow/eco_find.sh SOURCE_RESULTS QUERY_DIR LIST
+# The database is extracted once for each corner. Every mode is timed at the slow and the fast corner,
+# one session each (flow/eco_find.tcl), and flow/eco_list.tcl makes a first list from the findings;
+# the sessions run again with that list applied, and the misses left add to the list. A third pass
+# times the final list as the forecast of the round. Environment: NUM_CORES sessions at a time,
+# HOLD_MARGIN, SETUP_MARGIN, FLOW_HOME, PDK_ROOT.
+set -euo pipefail
+source=$1
+query=$2
+list=$3
+root=$(cd "$(dirname "$0")/.." && pwd)
+platform=$FLOW_HOME/platforms/ihp-sg13g2
+export HOLD_MARGIN SETUP_MARGIN FLOW_HOME PDK_ROOT
+export ODB=$source/6_final.odb SOURCE=$source/6_final.odb
+modes="func mbist shift capture"
+corners="slow fast"
+
+rm -rf "$query"
+mkdir -p "$query"
+
+# Sign-off's paths at the slow corner read about 12% more capacitance than the flow's extraction,
+# at the same resistance (on base_eco, a scan head's hold path and its clock tree to 7 ps); the fast
+# corner takes 12% less.
+for corner in $corners; do
+  case $corner in
+    slow) factor=1.12 lib=$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib ;;
+    fast) factor=0.88 lib=$platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib ;;
+  esac
+  echo "read_liberty $lib
+read_db $ODB
+source $platform/setRC.tcl
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
+write_spef $query/$corner.spef" | openroad -no_init -no_splash -threads 1 -exit >"$query/extract_$corner.log" 2>&1 &
+done
+status=0
+for job in $(jobs -p); do
+  wait "$job" || status=1
+done
+if [ $status != 0 ]; then
+  tail -5 "$query"/extract_*.log
+  echo "eco_find: FAIL extraction"
+  exit 1
+fi
+
+# one pass of every mode and corner, NUM_CORES sessions at a time
+run_pass() {
+  local pass=$1 edits=$2
+  mkdir -p "$query/$pass"
+  for mode in $modes; do
+    for corner in $corners; do
+      echo "$mode $corner"
+    done
+  done | xargs -P "${NUM_CORES:-4}" -L 1 bash -c '
+    mode=$0 corner=$1
+    CORNER=$corner MODE=$mode SPEF='"$query"'/$corner.spef FINDINGS='"$query/$pass"'/${mode}_$corner.txt \
+      EDITS='"$edits"' openroad -no_init -no_splash -threads 1 -exit '"$root"'/flow/eco_find.tcl \
+      >'"$query/$pass"'/${mode}_$corner.log 2>&1 \
+      || { tail -5 '"$query/$pass"'/${mode}_$corner.log; echo "eco_find: FAIL $mode $corner"; exit 255; }
+    grep "^eco_find:" '"$query/$pass"'/${mode}_$corner.log'
+}
+
+run_pass found ""
+tclsh "$root/flow/eco_list.tcl" "$query/found" >"$query/list_first.tcl"
+if grep -q '^eco::' "$query/list_first.tcl"; then
+  run_pass checked "$query/list_first.tcl"
+  tclsh "$root/flow/eco_list.tcl" "$query/found" "$query/checked" >"$query/list.tcl"
+  run_pass forecast "$query/list.tcl"
+  {
+    echo
+    echo "# forecast with the edits, worst hold and setup slack (ns)"
+    for mode in $modes; do
+      for corner in $corners; do
+        awk -v session="$mode $corner" '$1 == "worst" { print "# " session ": hold " $2 ", setup " $3 }' \
+          "$query/forecast/${mode}_$corner.txt"
+      done
+    done
+  } >>"$query/list.tcl"
+else
+  cp "$query/list_first.tcl" "$query/list.tcl"
+fi
+cp "$query/list.tcl" "$list"
+echo "eco_find: $(grep -c '^eco::' "$list" || true) edits in $list"

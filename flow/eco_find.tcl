@@ -1,0 +1,202 @@
+# One session of the ECO query (flow/eco_find.sh): a routed database at one corner in one mode, as
+# sign-off times it, with its parasitics extracted at that corner. With several corners loaded, a
+# divided clock's latency mixes the corners, so each corner has a session of its own.
+# Environment: CORNER (slow or fast), MODE, ODB, SPEF, FINDINGS (the file written), HOLD_MARGIN,
+# EDITS (an edit list applied in memory first, or empty), FLOW_HOME, PDK_ROOT.
+set root [file dirname [file dirname [file normalize [info script]]]]
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set io $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
+set corner $::env(CORNER)
+set mode $::env(MODE)
+set margin $::env(HOLD_MARGIN)
+switch $corner {
+  slow { set libs [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $io/sg13g2_io_slow_1p08V_3p0V_125C.lib]
+         set sram slow_1p08V_125C }
+  fast { set libs [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $io/sg13g2_io_fast_1p32V_3p6V_m40C.lib]
+         set sram fast_1p32V_m55C }
+  default { error "eco_find: no corner $corner" }
+}
+foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist} {
+  lappend libs $platform/lib/${macro}_$sram.lib
+}
+suppress_message STA 1212
+foreach lib $libs {
+  read_liberty $lib
+}
+read_db $::env(ODB)
+read_spef $::env(SPEF)
+set ::clock_tree_built 1
+read_sdc $root/constraints/$mode.sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+source $root/flow/layer_rc.tcl
+est::set_parasitics_src placement
+set block [ord::get_db_block]
+
+# Nets that an edit list changes are estimated from their Steiner trees, the rest keep the SPEF.
+source $root/flow/eco_edits.tcl
+proc estimate_changed {} {
+  foreach name [dict keys $eco::changed] {
+    set net [get_nets -quiet $name]
+    if { $net != "" } {
+      est::estimate_parasitic_net $net
+    }
+  }
+}
+if { $::env(EDITS) != "" } {
+  source $::env(EDITS)
+  estimate_changed
+}
+
+set findings [open $::env(FINDINGS) w]
+puts $findings "session\t$mode\t$corner"
+
+# hold and removal below the margin, at pins of cells; the ports' own checks are left to sign-off
+set count 0
+foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 \
+                -endpoint_path_count 1] {
+  set pin [get_property $path endpoint]
+  if { [get_property $pin is_port] } {
+    puts $findings "hold_port\t[get_full_name $pin]\t[get_property $path slack]"
+    continue
+  }
+  puts $findings "hold\t[get_full_name $pin]\t[get_property $path slack]\t[get_full_name [get_nets -of_objects $pin]]\t[get_full_name [get_property $path startpoint]]"
+  incr count
+}
+puts "eco_find: $mode $corner, $count hold endpoints below $margin ns"
+
+set count 0
+foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+  puts $findings "setup\t[get_full_name [get_property $path endpoint]]\t[get_property $path slack]"
+  incr count
+}
+puts "eco_find: $mode $corner, $count setup endpoints below 0 ns"
+set worst_hold [sta::format_time [sta::worst_slack_cmd min] 4]
+set worst_setup [sta::format_time [sta::worst_slack_cmd max] 4]
+puts $findings "worst\t$worst_hold\t$worst_setup"
+puts "eco_find: $mode $corner, worst hold $worst_hold ns, worst setup $worst_setup ns"
+
+# setup slack at the slow corner of every pin where a delay might go
+if { $corner == "slow" } {
+  set pins [concat [all_registers -data_pins] [all_registers -async_pins]]
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      foreach iterm [$inst getITerms] {
+        if { [$iterm isInputSignal] } {
+          lappend pins [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+        }
+      }
+    }
+  }
+  foreach pin $pins {
+    if { $pin != "" } {
+      puts $findings "setup_slack\t[get_full_name $pin]\t[get_property $pin slack_max]"
+    }
+  }
+}
+
+# antennas, once a database: the net and gate of each violation, and where a diode could go
+proc free_site { inst width reach } {
+  set block [ord::get_db_block]
+  lassign [$inst getLocation] x y
+  set best {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_y [$box yMin]
+    if { abs($row_y - $y) > [$box dy] } {
+      continue
+    }
+    set site [[$row getSite] getWidth]
+    set low [expr {max([$box xMin], $x - $reach)}]
+    set high [expr {min([$box xMax], $x + $reach)}]
+    set taken {}
+    foreach other [$block getInsts] {
+      if { [[$other getMaster] isFiller] || [$other getPlacementStatus] == "NONE" } {
+        continue
+      }
+      set other_box [$other getBBox]
+      if { [$other_box yMax] > $row_y && [$other_box yMin] < [$box yMax]
+           && [$other_box xMax] > $low && [$other_box xMin] < $high } {
+        lappend taken [list [$other_box xMin] [$other_box xMax]]
+      }
+    }
+    set start [expr {[$box xMin] + ($low - [$box xMin] + $site - 1) / $site * $site}]
+    foreach span [concat [lsort -integer -index 0 $taken] [list [list $high $high]]] {
+      lassign $span left right
+      for { set place $start } { $place + $width <= $left } { incr place $site } {
+        set distance [expr {abs($place - $x) + abs($row_y - $y)}]
+        if { $best == {} || $distance < [lindex $best 0] } {
+          set best [list $distance $place $row_y]
+        }
+      }
+      set start [expr {max($start, [$box xMin] + ($right - [$box xMin] + $site - 1) / $site * $site)}]
+    }
+  }
+  return [lrange $best 1 2]
+}
+
+if { $corner == "slow" && $mode == "func" && $::env(EDITS) == "" } {
+  set report $::env(FINDINGS).antenna
+  set violations [check_antennas -report_file $report]
+  set diode [[ord::get_db] findMaster sg13g2_antennanp]
+  set found 0
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if { [regexp {^Net: (\S+)} $line -> net_name] } {
+      continue
+    } elseif { [regexp {^\s+Pin:\s+(\S+)} $line -> pin_name] } {
+      continue
+    } elseif { [string match *VIOLATED* $line] && ![info exists seen($net_name,$pin_name)] } {
+      set seen($net_name,$pin_name) 1
+      incr found
+      set net [$block findNet $net_name]
+      set diodes 0
+      foreach iterm [$net getITerms] {
+        if { [[$iterm getInst] getMaster] == $diode } {
+          incr diodes
+        }
+      }
+      set inst [[eco::find_iterm $pin_name] getInst]
+      set site [free_site $inst [$diode getWidth] [ord::microns_to_dbu 10]]
+      set slack [get_property [get_pins $pin_name] slack_max]
+      puts $findings "antenna\t$net_name\t$pin_name\t$diodes\t[join [lmap v $site { ord::dbu_to_microns $v }] { }]\t$slack"
+    }
+  }
+  close $file
+  if { $violations > 0 && $found == 0 } {
+    error "eco_find: $violations antenna nets, none read from $report"
+  }
+  puts "eco_find: $violations antenna nets"
+}
+
+# early and late delay of each delay cell, put in memory in front of some register data pins
+if { $::env(EDITS) == "" } {
+  set samples {}
+  foreach pin [all_registers -data_pins] {
+    set name [get_full_name $pin]
+    if { [string match */D $name] && ![string match spare* $name] && [llength $samples] < 32 } {
+      lappend samples $name
+    }
+  }
+  set first 0
+  foreach cell {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 sg13g2_buf_16} {
+    set early {}
+    set late {}
+    foreach pin [lrange $samples $first [incr first 8]-1] {
+      if { [catch { eco::delay_pins [list $pin] $cell }] } {
+        continue
+      }
+      estimate_changed
+      set name [[eco::driver [[eco::find_iterm $pin] getNet]] getName]
+      set edges [get_timing_edges -from [get_pins $name/A] -to [get_pins $name/X]]
+      lappend early [expr {min([get_property $edges delay_min_rise], [get_property $edges delay_min_fall])}]
+      lappend late [expr {max([get_property $edges delay_max_rise], [get_property $edges delay_max_fall])}]
+    }
+    if { [llength $early] == 0 } {
+      error "eco_find: no $cell could be put in front of $samples"
+    }
+    set early [lsort -real $early]
+    puts $findings "delay\t$cell\t[lindex $early [expr {[llength $early] / 2}]]\t[lindex [lsort -real $late] end]"
+  }
+}
+close $findings

@@ -1,0 +1,248 @@
+# The edit list of an ECO round from the findings of flow/eco_find.tcl, one file a session:
+#   tclsh flow/eco_list.tcl FOUND [CHECKED] >LIST
+# FOUND holds the sessions on the database as routed; CHECKED, if given, the sessions with the list
+# made from FOUND applied, whose hold misses add to the delay that a pin needs. Environment:
+# HOLD_MARGIN, SETUP_MARGIN, SOURCE (the database, named in the list's first line).
+set hold_margin $::env(HOLD_MARGIN)
+set setup_margin $::env(SETUP_MARGIN)
+lassign $argv found checked
+
+proc read_findings { dir } {
+  set sessions {}
+  foreach path [lsort [glob -directory $dir *.txt]] {
+    set file [open $path]
+    set lines [split [string trimright [read $file] \n] \n]
+    close $file
+    lassign [split [lindex $lines 0] \t] label mode corner
+    if { $label != "session" } {
+      error "eco_list: $path is no session's findings"
+    }
+    lappend sessions [list $mode $corner [lrange $lines 1 end]]
+  }
+  if { [llength $sessions] == 0 } {
+    error "eco_list: no findings in $dir"
+  }
+  return $sessions
+}
+
+# hold: pin -> corner -> worst slack, with the net, the launching points and the sessions
+proc read_hold { sessions holdVar netsVar startsVar setupVar missesVar } {
+  upvar $holdVar hold $netsVar nets $startsVar starts $setupVar setup $missesVar misses
+  foreach session $sessions {
+    lassign $session mode corner lines
+    foreach line $lines {
+      set fields [split $line \t]
+      switch [lindex $fields 0] {
+        hold {
+          lassign $fields - pin slack net start
+          if { ![dict exists $hold $pin $corner] || $slack < [dict get $hold $pin $corner] } {
+            dict set hold $pin $corner $slack
+          }
+          dict set nets $pin $net
+          dict set starts $pin from $start 1
+          dict set starts $pin in "$mode $corner" 1
+        }
+        setup_slack {
+          lassign $fields - pin slack
+          dict set setup $pin $mode $slack
+        }
+        setup - hold_port {
+          lappend misses "[lindex $fields 0] [lindex $fields 1] [lindex $fields 2] ns, $mode $corner"
+        }
+      }
+    }
+  }
+}
+
+set sessions [read_findings $found]
+set hold {}
+set nets {}
+set starts {}
+set setup {}
+set misses {}
+set delays {}
+set antennas {}
+read_hold $sessions hold nets starts setup misses
+foreach session $sessions {
+  lassign $session mode corner lines
+  foreach line $lines {
+    set fields [split $line \t]
+    switch [lindex $fields 0] {
+      delay {
+        lassign $fields - cell early late
+        if { ![dict exists $delays $cell $corner early] || $early < [dict get $delays $cell $corner early] } {
+          dict set delays $cell $corner early $early
+        }
+        if { ![dict exists $delays $cell $corner late] || $late > [dict get $delays $cell $corner late] } {
+          dict set delays $cell $corner late $late
+        }
+      }
+      antenna {
+        lappend antennas [lrange $fields 1 end]
+      }
+    }
+  }
+}
+if { [dict size $delays] == 0 } {
+  error "eco_list: no delay cell measured in $found"
+}
+
+# the delay each pin needs at each corner, from the sessions as routed and with the list applied
+set need {}
+dict for {pin corners} $hold {
+  dict for {corner slack} $corners {
+    dict set need $pin $corner [expr {$hold_margin - $slack}]
+  }
+}
+set checked_misses {}
+if { $checked != "" } {
+  set again {}
+  set again_nets {}
+  set again_starts {}
+  set again_setup {}
+  read_hold [read_findings $checked] again again_nets again_starts again_setup checked_misses
+  dict for {pin corners} $again {
+    dict for {corner slack} $corners {
+      set more [expr {$hold_margin - $slack}]
+      if { [dict exists $need $pin $corner] } {
+        dict set need $pin $corner [expr {[dict get $need $pin $corner] + $more}]
+      } else {
+        dict set need $pin $corner $more
+      }
+    }
+    if { ![dict exists $nets $pin] } {
+      dict set nets $pin [dict get $again_nets $pin]
+      dict set starts $pin [dict get $again_starts $pin]
+      if { [dict exists $again_setup $pin] } {
+        dict set setup $pin [dict get $again_setup $pin]
+      }
+    }
+  }
+}
+
+# delay cells and chains of them, the shortest first
+set options {}
+foreach cells {
+  sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+  {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1} {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1}
+  {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1}
+} {
+  set delay {}
+  foreach cell $cells {
+    dict for {corner values} [dict get $delays $cell] {
+      dict for {kind value} $values {
+        if { ![dict exists $delay $corner $kind] } {
+          dict set delay $corner $kind 0
+        }
+        dict set delay $corner $kind [expr {[dict get $delay $corner $kind] + $value}]
+      }
+    }
+  }
+  lappend options [list $cells $delay [dict get $delay slow late]]
+}
+set options [lsort -real -index 2 $options]
+
+puts "# Edit list of an ECO round on $::env(SOURCE), generated by flow/eco_find.sh (flow/eco_find.tcl,"
+puts "# flow/eco_list.tcl) from that database's own timing, one corner and mode a session, and its antenna check;"
+puts "# sourced by flow/eco.tcl with the procedures of flow/eco_edits.tcl. Hold margin $hold_margin ns, setup"
+puts "# margin $setup_margin ns at the slow corner."
+set edits 0
+
+# hold
+# Pins of one net that take the same cells share them. A delay cell counts with two thirds of its
+# measured early delay: beside a register at the end of a long pad net, one gave 0.30 ns of the
+# 0.45 ns forecast at the slow corner, since the routed slew into it was sharper than estimated.
+set credit 0.67
+set groups {}
+set comments {}
+foreach pin [lsort [dict keys $need]] {
+  set budget {}
+  if { [dict exists $setup $pin] } {
+    set budget [expr {[tcl::mathfunc::min {*}[dict values [dict get $setup $pin]]] - $setup_margin}]
+  }
+  set figures [join [lmap {corner value} [dict get $need $pin] { format "%s %.3f" $corner $value }] ", "]
+  set chosen {}
+  set note ""
+  if { $budget == {} } {
+    set note "no setup slack found for the pin at the slow corner"
+  } else {
+    foreach option $options {
+      lassign $option cells delay
+      if { [dict get $delay slow late] > $budget } {
+        break
+      }
+      set chosen $option
+      set enough 1
+      dict for {corner value} [dict get $need $pin] {
+        if { [dict get $delay $corner early] * $credit < $value } {
+          set enough 0
+        }
+      }
+      if { $enough } {
+        break
+      }
+    }
+    if { $chosen == {} } {
+      set note [format "setup has %.3f ns to spare at the slow corner" [expr {$budget + $setup_margin}]]
+    } elseif { !$enough } {
+      set note [format "partly: the longest delay that setup allows (%.3f ns to spare)" [expr {$budget + $setup_margin}]]
+    }
+  }
+  set comment [format "%s needs %s ns, from %s in %s" $pin $figures [join [dict keys [dict get $starts $pin from]] ", "] \
+    [join [dict keys [dict get $starts $pin in]] ", "]]
+  if { $chosen == {} } {
+    lappend comments "# not repaired: $comment; $note"
+    continue
+  }
+  set cells [lindex $chosen 0]
+  if { $budget != {} } {
+    append comment [format "; setup %.3f ns at slow" [expr {$budget + $setup_margin}]]
+  }
+  if { $note != "" } {
+    append comment "; $note"
+  }
+  dict lappend groups [list [dict get $nets $pin] $cells] [list $pin $comment]
+}
+if { [dict size $groups] > 0 } {
+  puts "\n# hold, the needed delay by corner"
+}
+dict for {key members} $groups {
+  lassign $key net cells
+  foreach member $members {
+    puts "# [lindex $member 1]"
+  }
+  puts "eco::delay_pins [list [lmap member $members { lindex $member 0 }]] [list $cells]"
+  incr edits
+}
+foreach comment $comments {
+  puts $comment
+}
+
+# antennas
+# A net that carries a diode and still breaks the ratio had the diode joined elsewhere by the router;
+# its gate gets a large buffer in front, whose own gate takes the piece.
+if { [llength $antennas] > 0 } {
+  puts "\n# antennas"
+}
+foreach antenna $antennas {
+  lassign $antenna net pin diodes site slack
+  if { $diodes == 0 && $site != "" } {
+    puts "# $net at $pin, a diode at the nearest free site"
+    puts "eco::diode_at [list $pin] $site"
+  } else {
+    set late [dict get $delays sg13g2_buf_16 slow late]
+    set text [expr {$diodes > 0 ? "$diodes diodes on the net" : "no free site within 10 um"}]
+    puts [format "# %s at %s, %s; setup %.3f ns at slow in func, the buffer %.3f ns" $net $pin $text $slack $late]
+    if { $slack - $late < $setup_margin } {
+      puts "# the buffer leaves setup under the margin there"
+    }
+    puts "eco::delay_pins [list [list $pin]] sg13g2_buf_16"
+  }
+  incr edits
+}
+
+# misses that no edit answers
+foreach miss [lsort -unique [concat $misses $checked_misses]] {
+  puts "# open: $miss"
+}
+puts "\n# $edits edits"
