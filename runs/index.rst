@@ -178,3 +178,43 @@ Area is standard cells without fill, in um2.
      - 
      - 
      - ``7 passed, 0 failed`` in 27 minutes, empty ``HOME``
+   * - ``h3src_eco1``: ECO by query on a copy of ``base_eco``
+     - working tree of 2946592
+     - ECO routed and final report; sign-off slack, clocks, antenna, electrical
+     - +0.191
+     - 0
+     - -0.099 shift and capture, slow (``b_q[7]``)
+     - 
+     - not run; antenna check: none
+     - 
+     - eco_query
+   * - ``chip``: 52% outline
+     - e6f6f33
+     - detailed placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - outline
+   * - ``chip2``: planned tree, hold by corner
+     - 2946592
+     - global route; detailed route and one antenna round, stopped in the second
+     - +0.26 slow (flow estimate, one corner)
+     - 0
+     - -0.86 slow, +0.10 fast (flow estimate, one corner)
+     - 0
+     - 1 routing violation after the first route; antennas 52, then 9 nets
+     - 
+     - tree_and_hold, antennas
+   * - CI from a clean clone
+     - 2946592
+     - detailed placement and checks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``7 passed, 0 failed`` in 30 minutes, empty ``HOME``

@@ -13,86 +13,85 @@ macros. It is not signed off: the open items are listed under Status.
 ![routed chip](doc/images/routed.png)
 
 The routed chip with its seal ring and fill (`make image-routed
-FLOW_VARIANT=base_eco`, the ECO variant `base_eco` of commit 52df504): eight
-512x64 banks in two columns in the north, the three 64x64 tables on the south
-edge, the logic between them, and the pad ring with the core clock pad at the
-east end of the south side. The placed chip is doc/images/placed.png (commit
-4ac1a88).
+FLOW_VARIANT=base_eco`, the ECO variant `base_eco` of commit 52df504, on the
+earlier 2,613 um die): eight 512x64 banks in two columns in the north, the
+three 64x64 tables on the south edge, the logic between them, and the pad ring
+with the core clock pad at the east end of the south side. The placed chip is
+doc/images/placed.png (commit 4ac1a88). The product variant is now `chip`, on
+the 2,594 um die of the 52% outline; its whole `make signoff` from an empty
+build folder has started on commit 2946592 and has not finished.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, every mode, slow corner | 0 ns or more | `base_eco`: +0.193 ns, recovery and removal met in every mode at every corner (whole sign-off). `base`: -6.281 ns (recovery behind a chain of 11 delay cells on the `rst_n` trunk), removed by the ECO. Second round `base_eco_eco`: +0.183 ns | `base_eco` (runs/eco_base.rst), `base` (runs/signoff_whole_base.rst) |
-| Hold, every mode, slow, typical and fast | 0 ns or more | `base_eco`: -0.025 ns at the fast corner at 8 data inputs of bank 2 (every mode), -0.077 ns at the slow corner at one scan chain head in shift and capture; met elsewhere. Second round `base_eco_eco`: +0.006 ns, met everywhere (sign-off slack check only). `base`: -0.351 ns (slow, scan heads), -0.243 ns (typical, output formatter) | `base_eco`, `base_eco_eco` (runs/eco_base.rst) |
-| Clock insertion delay | 3.5 ns at most | `clk` 2.508 to 3.332 ns over 4,496 sinks, SRAM clock pins included; `adc_clk` 1.461 to 1.625, `spi_sck` 1.866 to 1.885 ns (slow corner, extracted) | `base_eco` (runs/eco_base.rst), `make check-clock-tree` |
-| Clock skew | 0.6 ns at most | `clk` 0.824 ns, over the limit: the banks' branches arrive 0.4 to 0.6 ns after most of the core's registers; `adc_clk` 0.165, `spi_sck` 0.019 ns. `base`: `clk` 0.821 ns | `base_eco` (runs/eco_base.rst), `make check-clock-tree` |
-| Slew and capacitance | Liberty's limits; clock pins 150 ps | `base_eco`: pass at every corner (37 of 37 items), clock slew met at every register clock pin. `base`: 5 clock pins at 360 ps (typical), on tree nets that run from a branch buffer to loads 400 to 1,100 um away; the ECO buffers four such nets half way | `base_eco` (runs/eco_base.rst) |
-| Static IR drop at the simulated power | 1.6% at most | `base_eco`: 0.95% (11.4 mV) on VDD and 0.74% on VSS at 106.9 mW; `base`: 0.95%; `be`: 0.98% at 106.6 mW | sign-off `ir` (runs/eco_base.rst, runs/base_signoff.rst) |
-| Power of the BIST run beside the workload | below the workload's peak (finding R10) | `base_eco` and `base`: 73.8 mW against 106.9 mW; `be`: 73.8 against 106.6 mW | `scripts/power_bist.sh` in the whole sign-off runs |
+| Die area | 6,728,836 um2 at most (52% starting utilization) | `chip`: 2,594 um square, 6,728,836 um2, core 1,869.12 x 1,871.1 um; 55.4% placed with scan and taps. `base`: 2,613 um square (50.9%) | runs/outline.rst, `make check-floorplan` |
+| Setup, every mode, slow corner | 0 ns or more | `base_eco`: +0.193 ns, recovery and removal met in every mode at every corner (whole sign-off). `chip2`: +0.26 ns after the tree (flow estimate, slow corner alone); not yet extracted | runs/eco_base.rst, runs/tree_and_hold.rst |
+| Hold, every mode, slow, typical and fast | 0 ns or more | `base_eco`: -0.025 ns (fast, 8 inputs of bank 2) and -0.077 ns (slow, one scan head). `chip2` after the tree, flow estimate: +0.10 ns at the fast corner, -0.86 ns at the slow corner at the ADC input registers in capture and the scan heads, which go to the ECO | runs/eco_base.rst, runs/tree_and_hold.rst |
+| Clock insertion delay | 3.5 ns at most | `chip2` after the tree: `clk` 2.770 to 2.953 ns over 4,496 sinks, SRAM clock pins included (slow corner, placement parasitics). `base_eco` extracted: 2.508 to 3.332 ns | runs/tree_and_hold.rst, `make check-clock-tree` |
+| Clock skew | 0.6 ns at most | `chip2` after the tree: `clk` 0.183 ns, `adc_clk` 0.030, `spi_sck` 0.011, `clk_div2` 0.098 ns (placement parasitics); not yet extracted. `base_eco` extracted: `clk` 0.824 ns, over the limit | runs/tree_and_hold.rst, runs/eco_base.rst |
+| Slew and capacitance | Liberty's limits; clock pins 150 ps | `base_eco`: pass at every corner (37 of 37 items) | runs/eco_base.rst |
+| Static IR drop at the simulated power | 1.6% at most | `base_eco`: 0.95% (11.4 mV) on VDD at 106.9 mW; the feed points move with the outline (`make feed-points`) | runs/eco_base.rst |
+| Power of the BIST run beside the workload | below the workload's peak (finding R10) | `base_eco`: 73.8 mW against 106.9 mW | `scripts/power_bist.sh` |
 | Frame marker to catheter select | 8 cycles at most | 6 cycles | testbench, all runs |
 | Aperture drain | 16,384 cycles at most | 16,384 cycles | testbench, all runs |
-| Spare-cell distance | 200 um at most | 186.9 um at most, 73 clusters | `base_eco` (runs/eco_base.rst), `make check-spares` |
-| Decap in free gaps of four sites or more | every gap | every gap; 98,703 decap cells in `base_eco`, largest free gap 3 sites | `base_eco` (runs/eco_base.rst), `make check-decap` |
-| Global route overflow | none | 0 on every layer; spine map in doc/images/congestion_spine.png | global route of `base` |
-| DRC with density and antennas, LVS | no marker, no waiver | `base_eco` and `base`: DRC passes (3 of 3 items, 111 and 117 minutes) and LVS passes (25 of 25 items) on the sealed and filled GDS, in the whole sign-off runs | runs/eco_base.rst, runs/signoff_whole_base.rst |
-| Antennas | none | `base_eco`: 2 nets on Metal2 into delay cells, ratios 958 and 609 against 200; the diodes on them do not share the gate's Metal2 piece. Second round `base_eco_eco`: none, with a large buffer before each gate. `base`: 2 nets (1212 and 469) | runs/eco_base.rst |
-| Memory BIST on all 11 macros | passes on the final netlist | passes in RTL simulation and on the synthesized netlist from four starts; passes on the final netlists of `base` and `base_eco`, every run from four starts (22 items) | testbench `bist`, sign-off `gatesim` |
-| Size | about 31,000 cells, `TAPS` 2 to 6 | `TAPS` 2: 29,243 cells without buffers and ties (sign-off size); 39,607 placed in `base`, 2,584 of them delay cells; 2,611 delay cells in `base_eco` | sign-off `size`, runs/base_signoff.rst, runs/eco_base.rst |
-| Starting utilization | 52% | 50.9%: synthesized cells and macros over the core, which the bank row sets; 57.1% in the final database of `base_eco` | runs/eco_base.rst, `make check-utilization` |
+| Spare-cell distance | 200 um at most | `base_eco`: 186.9 um at most, 73 clusters | runs/eco_base.rst, `make check-spares` |
+| Decap in free gaps of four sites or more | every gap | `base_eco`: every gap | runs/eco_base.rst, `make check-decap` |
+| Global route overflow | none | `chip2`: 0 on every layer. `base`: 0, spine map in doc/images/congestion_spine.png | runs/tree_and_hold.rst |
+| DRC with density and antennas, LVS | no marker, no waiver | `base_eco`: DRC and LVS pass on the sealed and filled GDS | runs/eco_base.rst |
+| Antennas | none | `chip2`: 52 nets after the first detailed route, 9 after one repair round that takes decap out beside the gates (the run was stopped in its second round). `base_eco`: 2 nets | runs/tree_and_hold.rst, runs/eco_base.rst |
+| Memory BIST on all 11 macros | passes on the final netlist | passes on the final netlists of `base` and `base_eco`, every run from four starts | sign-off `gatesim` |
+| Size | about 31,000 cells, `TAPS` 2 to 6 | `TAPS` 2: 29,243 cells without buffers and ties; 1,901 delay cells in `chip2` after the tree against 2,032 in `base` (2,585 final) | sign-off `size`, runs/tree_and_hold.rst |
 | Coverage | 90% of lines and branches | 99.0% and 97.3% | sign-off `coverage`, in CI |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 25 of 30 (open), 19 of 20 | sign-off `mutants`, in CI |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 27 of 30, 19 of 20 | sign-off `mutants`, in CI (runs/mutants.rst) |
 
-Figures from the testbench, coverage and mutants are from commit 332c3e8 and
-were repeated by CI on 21db36c. `be` is the first routed database (placement
-of 4ac1a88, back end of 4ba5fd0; runs/first_signoff.rst). `base` is the flow
-of commit 848a2c9 with the fitted wire parasitics, routed to its sealed and
-filled GDS and views; the whole `make signoff` ran on it at commit 2420853
-(runs/signoff_whole_base.rst). `base_eco` is the ECO
-of commit 52df504 on `base` (runs/eco_base.rst), which `make signoff` now
-builds and signs off; its whole run was at commit d0d8d13, and runs/signoff.csv
-(written by the sign-off command's `--record`)
-now holds that run's figures. `base_eco_eco` is a second ECO round on
-`base_eco` (commit 7ebe24a), checked only for slack, clocks, antennas and the
-electrical limits. The chip has one level, so its flat timing is the
-sign-off timing.
+`base` is the flow of commit 848a2c9, routed to its sealed and filled GDS; its
+whole `make signoff` ran at commit 2420853 (runs/signoff_whole_base.rst).
+`base_eco` is its ECO by edit list, whose whole run at commit d0d8d13 wrote
+runs/signoff.csv. `chip` is the 52% outline of commit e6f6f33 through
+placement. `chip2` is that placement through the planned clock tree, the
+hold sessions, global routing and the first detailed route with the scripts of
+commit 2946592, run before the commit; its antenna rounds were stopped to give
+the whole run the machine. The mutant and coverage figures are from commit
+8862fa6 and were repeated by CI on 2946592. The chip has one level, so its
+flat timing is the sign-off timing.
 
 ## Status
+
+The chip is not signed off.
 
 Closed:
 
 - specification (doc/interface.rst), plan (doc/plan.rst) and review table
   (doc/design_review.rst) with both review rounds
 - reference model and generated test cases, full RTL, the self-checking
-  testbench with eleven runs, all passing; coverage met and checked in CI
+  testbench, all runs passing; coverage and mutants met and checked in CI
 - RTL freeze, as of commit 332c3e8 (doc/plan.rst, RTL freeze): a later RTL
   change needs a reason from a report, a review or a failing test
 - constraints for the four modes, `signoff --early` passing on the placed
   database, the floorplan and scan checks, and CI through placement
-- the chip routed to a sealed and filled GDS with hand-off views (`be`,
-  `base`, `base_eco`), and the whole `make signoff` run twice: on `base`
-  (26 checks pass) and on its ECO `base_eco` (27 pass: setup, recovery,
-  removal, clocks, DRC and LVS among them); the project's checks pass but for
-  clock skew (runs/signoff_whole_base.rst, runs/eco_base.rst)
-- the ECO stage by edit list (`make eco`, `eco/base.tcl`,
-  `scripts/eco_forecast.tcl`)
+- the 52% outline: the core sized from the cells, the ADC corner at 115 um,
+  the IR-drop feed points derived from the database (runs/outline.rst)
+- the planned clock tree and hold by corner (runs/tree_and_hold.rst), the
+  ECO by query chained in `make signoff` (runs/eco_query.rst), content stamps
+  for every stage, and the hand-off views, pinout and integration notes
+  (`make views`, `make pinout`, doc/integration.rst)
 
 Open:
 
-- hold of `base_eco` (signoff/pending): 8 data inputs of bank 2 at
-  -0.025 ns (fast) and one scan chain head at -0.077 ns (slow, shift and
-  capture); and 2 antenna nets. The second ECO round `base_eco_eco`
-  (`eco/base_eco.tcl`) passes slack, clocks, antenna and electrical, but has
-  not had its GDS built or the whole sign-off run: `make signoff` builds one
-  round
-- clock tree: `clk` skew 0.824 ns against 0.6 (the project's check): the
-  banks' branches arrive 0.4 to 0.6 ns after most of the core's registers,
-  which needs a new tree, not an ECO
-- 2,611 delay cells in `base_eco`, most of them for hold misses that the
-  flow's two-corner sessions misstate (finding R7, runs/base_signoff.rst);
-  the flow's hold repair still works that way
-- mutants: 25 of 30 caught, 26 needed; the five survivors change no pin
-  under the specification's rules (runs/mutants.rst, signoff/pending)
+- the whole `make signoff` of commit 2946592 from an empty build folder: it
+  has run through synthesis, placement, the tree and global routing, and goes
+  on from the same build folder; its result will replace the `base_eco`
+  figures above and the rows of signoff/pending
+- antennas after detailed routing: the violations sit on nets that cross the
+  bank rows on TopMetal1 (ratios up to 2,500 against 200), and each repair
+  round costs a detailed route of 30 to 45 minutes; the ECO takes what the
+  flow's rounds leave
+- the bank inputs keep about 1,600 delay cells against the plan's budget of
+  about 1,500: the SRAM inputs need 0.41 ns of hold at the fast corner
+- hold and antennas of `base_eco` stay listed in signoff/pending until the
+  whole run of `chip` replaces them
+- release 1.0 and the `--release` run wait for a signed-off database
 
 ## Documents
 
@@ -123,9 +122,9 @@ runs the reference model's self-test, `signoff run signoff/pteropod_fes.toml
 flow through placement on 8 threads, `signoff run --early` on the placed
 database, and the floorplan and scan checks, and ends with a line counting the
 steps that passed and failed. CI calls it from `.ci/run`. From a clean clone
-of commit 21db36c with an empty `HOME` it gave `7 passed, 0 failed` in 27
-minutes (and from 321ae29 in 26, beside a whole sign-off run); the commits
-after 21db36c change only records and the README.
+of commit 2946592 with an empty `HOME` (4 threads) it gave `7 passed, 0
+failed` in 30 minutes; the commits after 2946592 change only records and the
+README.
 
 ## Build
 
@@ -133,16 +132,19 @@ after 21db36c change only records and the README.
 |---|---|
 | `make synth`, `make floorplan`, `make place` | the flow's databases under `build/flow` |
 | `make cts`, `make route`, `make final`, `make gds` | clock tree, routing, final database, sealed and filled GDS |
-| `make views` | GDS, LEF, Liberty, netlist, SPEF, SDC and pinout for integration |
-| `make signoff` | the chip rebuilt to its routed database, the ECO, the ECO variant's GDS and views, the whole sign-off, the BIST power run (`scripts/power_bist.sh`) and the project's own checks; `SIGNOFF_ARGS` passes options such as `--record` |
+| `make views` | from the final database: the LVS and simulation netlists, the SDC of each mode, SPEF and Liberty for each corner, the LEF abstract and the pinout, each with its check |
+| `make pinout`, `make feed-points` | doc/pinout.rst from a database, checked against the RTL's ports; the IR-drop sources of the sign-off configuration |
+| `make signoff` | the chip rebuilt to its routed database, the ECO rounds, the last round's GDS and views, the whole sign-off, the BIST power run (`scripts/power_bist.sh`) and the project's own checks; `SIGNOFF_ARGS` passes options such as `--record` |
 | `make check-spares`, `check-decap`, `check-utilization`, `check-clock-tree`, `scan-sim` | the project's own checks on the final database |
 | `make image-routed` | the layout picture from the sealed GDS |
-| `make eco` | the ECO stage: the edit list `eco/FLOW_VARIANT.tcl` on the final database, into the variant `FLOW_VARIANT_eco` (flow/eco.mk) |
+| `make eco` | the ECO rounds on the final database: each finds its edits from its source's own timing and antenna check (`flow/eco_find.sh`), into `FLOW_VARIANT_eco1` and then `FLOW_VARIANT_eco` (flow/eco.mk) |
 | `make cases` | tests/cases regenerated from the reference model |
 | `make taps-sweep` | lint and synthesis of a lane at every `TAPS` from 2 to 6 |
 
-The ECO variant is built and checked as any other: `make FLOW_VARIANT=base_eco
-gds views checks scan-sim` gives its sealed GDS, hand-off views (under
-`build/flow/views/base_eco`) and the project's checks.
+The default variant is `chip`. An ECO round is built and checked as any
+other: `make FLOW_VARIANT=chip_eco gds views checks scan-sim` gives its sealed
+GDS, hand-off views (under `build/flow/views/chip_eco`) and the project's
+checks. Every stage is cleaned and rebuilt when its scripts or settings change
+in content, and an ECO round when its source database does.
 
 `build/` holds every result and is not committed.
