@@ -38,5 +38,7 @@ export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # so flow/antenna.tcl repairs instead.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/antenna.tcl
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
-export DETAILED_ROUTE_END_ITERATION = 40
+# Each repair round costs a detailed route of 30 to 45 minutes, and the nets that three rounds leave
+# go to the ECO. The router ended 20 iterations on one violation at 40 on chip2.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+export DETAILED_ROUTE_END_ITERATION = 64
