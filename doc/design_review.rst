@@ -92,7 +92,10 @@ First review
        session misstates. The ECO on ``base`` took out 11 and added 38
        (2,611 in ``base_eco``), 20 of them before bank 2's inputs, where 8
        still miss hold by up to 0.025 ns at the fast corner
-       (runs/eco_base.rst)
+       (runs/eco_base.rst). With hold repaired one corner a session, the
+       tree stage of ``chip2`` put 1,589 delay cells before the bank inputs
+       and 1,901 in all, against 1,600 and 2,032 on ``base``
+       (runs/tree_and_hold.rst)
    * - R8
      - At ``TAPS`` = 5 the tap width 36/5 is not whole.
      - medium
@@ -106,7 +109,10 @@ First review
        column fed through the ADC corner.
      - global route of ``base`` with no overflow on any layer, and the
        spine's congestion map, 80 to 90% at its fullest
-       (doc/images/congestion_spine.png, runs/base_signoff.rst)
+       (runs/base_signoff.rst); on the 52% outline, the global route of
+       ``chip2`` again with no overflow, the map fullest where channel S
+       meets the spine (doc/images/congestion_spine.png,
+       runs/tree_and_hold.rst)
    * - R10
      - BIST on all 11 macros at once draws about three times the functional
        peak.

@@ -138,3 +138,23 @@ What the sessions leave is at the slow corner: the ADC input registers
 (``u_adc_capture.a_q``, -0.28 ns in the functional mode and -0.86 ns in
 capture) and the scan chain heads in shift, whose setup in the flow's merged
 constraints is held by the ADC input window. These go to the ECO.
+
+Global route
+------------
+
+The global route of ``chip2`` has no overflow on any layer:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal2          316496         75275           23.78%             0 /  0 /  0
+   Metal3          538949        111291           20.65%             0 /  0 /  0
+   Metal4          773241         49303            6.38%             0 /  0 /  0
+   Metal5         1125086         79283            7.05%             0 /  0 /  0
+   TopMetal1       189019         15619            8.26%             0 /  0 /  0
+   TopMetal2        93413          2028            2.17%             0 /  0 /  0
+   Total          3036204        332799           10.96%             0 /  0 /  0
+
+The spine's congestion map (doc/images/congestion_spine.png) is fullest where
+channel S meets the spine and along channel S, 80 to 100% of the tracks in
+places, with the spine above channel S at 40 to 60%.
