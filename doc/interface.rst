@@ -576,6 +576,11 @@ Where requests meet
      - everything stops at once; outputs go low
    * - marker during a firing
      - ignored, its word is taken as a sample
+   * - ``COMMAND.clear_counters`` and a counted event in one cycle
+     - the counter is cleared and the event is not counted
+   * - write to ``CAL_CONFIG`` or ``CAL_TARGET`` during a calibration update
+     - the update may use the old or the new value of each field; write
+       them with calibration idle
 
 Test mode
 ---------
