@@ -60,9 +60,19 @@ margin of 50, found only 2 nets. ``write_a_word_data[29]`` broke the rule
 both before and after the first round. Each further
 round costs another detailed route of 30 to 45 minutes, so the ECO takes what
 the flow's rounds leave, with ``sg13g2_buf_16`` before the gate of a net that
-already has a diode (runs/eco_query.rst). Keeping signal nets off TopMetal1
-over the banks, so that north-south routes take the spine as the plan
-intends, was not tried.
+already has a diode (runs/eco_query.rst). The check of one such net shows the mechanism. Before the first round,
+``write_a_word_data[31]`` reached TopMetal1 with a partial ratio of 575 and
+an allowed ratio of 12,648, since its TopMetal1 piece also joined the
+driver's diffusion; after the reroute the same gate broke the rule at 200,
+and the round's report lists TopMetal2 on these nets. A TopMetal1 piece that
+reaches the driver only through TopMetal2 is joined to the gate alone when
+TopMetal1 is etched. Global routing uses 2.2% of TopMetal2 for signals, so
+taking TopMetal2 off signal routing (the pads' core pins are on Metal2 to
+Metal4) would leave TopMetal1 the top layer of every signal net, whose pieces
+always reach the driver when they are made. That change was not run: it
+needs a new global and detailed route, checked for the pad nets and for
+congestion, and the floorplan check holds TopMetal2 as the top routing layer
+today.
 
 The flow's own route therefore does not yet end with no antenna violation
 before the ECO.
