@@ -158,3 +158,40 @@ The global route of ``chip2`` has no overflow on any layer:
 The spine's congestion map (doc/images/congestion_spine.png) is fullest where
 channel S meets the spine and along channel S, 80 to 100% of the tracks in
 places, with the spine above channel S at 40 to 60%.
+
+Margins against the estimate's error
+------------------------------------
+
+The flow repairs against placement parasitics (``flow/layer_rc.tcl``, clock
+wires as Metal5). Its error against sign-off was measured on ``base_eco``,
+whose final database the whole sign-off run extracted: the same netlist timed
+in the functional mode with the flow's estimate, one corner a session, and
+compared endpoint by endpoint with sign-off's ``sta.tsv`` (sign-off minus
+estimate):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Endpoints
+     - Median
+     - 1st percentile
+     - Worst
+   * - hold, fast corner, estimate under 0.3 ns
+     - 7,487
+     - 0.000
+     - -0.125
+     - -0.239 (bank 2 ``A_DIN[38]``)
+   * - setup, slow corner, estimate under 1.0 ns
+     - 500
+     - -0.169
+     - -0.358
+     - -0.454 (bank 2 ``read_data[42]``)
+
+With ``HOLD_SLACK_MARGIN`` at 0.1 ns, 8 endpoints that the estimate passed
+failed at sign-off, all of them bank 2 inputs whose clock branch ran 850 um
+over the bank row in the old tree; at the slow corner none did. With
+``SETUP_SLACK_MARGIN`` at 0.2 ns the worst estimate (+0.156 ns) came out at
++0.193 ns. Both margins stay as they are for the planned tree, whose clock
+wires no longer cross the banks, and are to be measured again on its
+extracted database.
