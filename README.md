@@ -19,7 +19,7 @@ three 64x64 tables on the south edge, the logic between them, and the pad ring
 with the core clock pad at the east end of the south side. The placed chip is
 doc/images/placed.png (commit 4ac1a88). The product variant is now `chip`, on
 the 2,594 um die of the 52% outline; its whole `make signoff` from an empty
-build folder has started on commit 2946592 and has not finished.
+build folder has started on commit 3045394 and has not finished.
 
 ## Targets
 
@@ -38,7 +38,7 @@ build folder has started on commit 2946592 and has not finished.
 | Spare-cell distance | 200 um at most | `base_eco`: 186.9 um at most, 73 clusters | runs/eco_base.rst, `make check-spares` |
 | Decap in free gaps of four sites or more | every gap | `base_eco`: every gap | runs/eco_base.rst, `make check-decap` |
 | Global route overflow | none | `chip2`: 0 on every layer. `base`: 0, spine map in doc/images/congestion_spine.png | runs/tree_and_hold.rst |
-| DRC with density and antennas, LVS | no marker, no waiver | `base_eco`: DRC and LVS pass on the sealed and filled GDS | runs/eco_base.rst |
+| DRC with density and antennas, LVS | no marker, no waiver | `base_eco`: DRC and LVS pass on the sealed and filled GDS. `chip` (whole run of 3045394): the first detailed route ends with no violation at its 41st iteration; DRC and LVS not yet run | runs/eco_base.rst |
 | Antennas | none | `chip2`: 52 nets after the first detailed route, 9 after one repair round that takes decap out beside the gates (the run was stopped in its second round). `base_eco`: 2 nets | runs/tree_and_hold.rst, runs/eco_base.rst |
 | Memory BIST on all 11 macros | passes on the final netlist | passes on the final netlists of `base` and `base_eco`, every run from four starts | sign-off `gatesim` |
 | Size | about 31,000 cells, `TAPS` 2 to 6 | `TAPS` 2: 29,243 cells without buffers and ties; 1,901 delay cells in `chip2` after the tree against 2,032 in `base` (2,585 final) | sign-off `size`, runs/tree_and_hold.rst |
@@ -51,8 +51,8 @@ whole `make signoff` ran at commit 2420853 (runs/signoff_whole_base.rst).
 runs/signoff.csv. `chip` is the 52% outline of commit e6f6f33 through
 placement. `chip2` is that placement through the planned clock tree, the
 hold sessions, global routing and the first detailed route with the scripts of
-commit 2946592, run before the commit; its antenna rounds were stopped to give
-the whole run the machine. The mutant and coverage figures are from commit
+commit 2946592, run before the commit; its antenna rounds were stopped and
+taken up again beside the whole run. The mutant and coverage figures are from commit
 8862fa6 and were repeated by CI on 2946592. The chip has one level, so its
 flat timing is the sign-off timing.
 
@@ -79,18 +79,25 @@ Closed:
 
 Open:
 
-- the whole `make signoff` of commit 2946592 from an empty build folder: it
-  has run through synthesis, placement, the tree and global routing, and goes
-  on from the same build folder; its result will replace the `base_eco`
-  figures above and the rows of signoff/pending
+- the whole `make signoff` of commit 3045394 from an empty build folder: it
+  has run through synthesis, placement, the tree, global routing and the
+  first detailed route (no routing violation left after 41 of its 64
+  iterations, 52 antenna nets, as on `chip2`), and is in its first antenna
+  round; it goes on from the same build folder, and its result will replace
+  the `base_eco` figures above. signoff/pending is empty for it, since a row
+  with nothing under it fails the sign-off
 - antennas after detailed routing: the violations sit on nets that cross the
   bank rows on TopMetal1 (ratios up to 2,500 against 200), and each repair
   round costs a detailed route of 30 to 45 minutes; the ECO takes what the
   flow's rounds leave
 - the bank inputs keep about 1,600 delay cells against the plan's budget of
   about 1,500: the SRAM inputs need 0.41 ns of hold at the fast corner
-- hold and antennas of `base_eco` stay listed in signoff/pending until the
-  whole run of `chip` replaces them
+- `HOLD_SLACK_MARGIN` and `SETUP_SLACK_MARGIN` stay at 0.1 and 0.2 ns: the
+  estimate's error against sign-off was measured on `base_eco` (hold at the
+  fast corner: median 0, 1st percentile -0.125 ns; runs/tree_and_hold.rst)
+  and is to be measured again on the planned tree's extracted database
+- a `COMMAND` write with both `soft_reset` and `bist_start` set is neither
+  specified nor tested
 - release 1.0 and the `--release` run wait for a signed-off database
 
 ## Documents
@@ -123,8 +130,9 @@ flow through placement on 8 threads, `signoff run --early` on the placed
 database, and the floorplan and scan checks, and ends with a line counting the
 steps that passed and failed. CI calls it from `.ci/run`. From a clean clone
 of commit 2946592 with an empty `HOME` (4 threads) it gave `7 passed, 0
-failed` in 30 minutes; the commits after 2946592 change only records and the
-README.
+failed` in 30 minutes. The commits after it change records, documents, the
+pending list (emptied) and the route's antenna rounds and router iterations,
+which CI does not reach; `signoff run --only lock,design` passes on them.
 
 ## Build
 
