@@ -43,8 +43,11 @@ Variant ``chip2`` (runs/tree_and_hold.rst), 8 threads:
 
 The first round found room for every diode that the repair asked for, and
 cut the violating nets from 52 to 9. The run was stopped in its second round
-to give the machine to the whole sign-off run, which reaches the same step
-with the same scripts.
+and taken up again from its saved route beside the whole sign-off run of
+commit 3045394, which reached the same 52 nets after its first route. With
+64 router iterations that first route, and the reroute of the first repair
+round, ended with no routing violation; at 40 each had ended on one (a
+TopMetal1 spacing and a Metal5 short).
 
 What is left
 ------------

@@ -200,7 +200,7 @@ Area is standard cells without fill, in um2.
      - outline
    * - ``chip2``: planned tree, hold by corner
      - 2946592
-     - global route; detailed route and one antenna round, stopped in the second
+     - global route; detailed route and one antenna round, taken up again beside the whole run
      - +0.26 slow (flow estimate, one corner)
      - 0
      - -0.86 slow, +0.10 fast (flow estimate, one corner)
@@ -218,3 +218,13 @@ Area is standard cells without fill, in um2.
      - 
      - 
      - ``7 passed, 0 failed`` in 30 minutes, empty ``HOME``
+   * - ``chip``, whole ``make signoff`` from an empty build folder
+     - 3045394
+     - first detailed route and its first antenna round, under way
+     - 
+     - 
+     - 
+     - 0
+     - first route: no violation at iteration 41 of 64; antennas 52 nets
+     - 
+     - not yet written
