@@ -72,7 +72,8 @@
       "+test=overrun",
       "+test=reset_rst_n",
       "+test=reset_soft",
-      "+test=reset_clocks"
+      "+test=reset_clocks",
+      "+test=command_both"
     ]
   },
   "spec": "doc/interface.rst",

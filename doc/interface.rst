@@ -478,6 +478,11 @@ most 25,000 ``clk`` cycles.
 During BIST, table writes over SPI are ignored and table reads return 0.
 Registers stay accessible, and a soft reset written during BIST is ignored. A
 run requested during BIST starts when BIST ends.
+A ``COMMAND`` write that sets both ``soft_reset`` and ``bist_start`` acts as
+two writes of one bit each, both judged on the state before the write. With the
+datapath idle and BIST not running, both act, and BIST runs to the end as after
+a start alone. During BIST the soft reset is ignored and the start is refused.
+During a drain the soft reset abandons the aperture and the start is refused.
 Calibration is held off during BIST, and with ``cal_en`` set it clears the
 accumulator again when BIST ends. BIST leaves every memory holding
 zeros, so the tables must be reloaded afterwards.

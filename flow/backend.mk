@@ -8,7 +8,7 @@ OPENROAD ?= openroad
 KLAYOUT ?= klayout
 PDK_ROOT ?= /opt/pdk
 
-.PHONY: cts route final gds views checks check-spares check-decap check-utilization check-clock-tree
+.PHONY: cts route route-resume final gds views checks check-spares check-decap check-utilization check-clock-tree
 
 # clock tree, then routing: each stage reads the database that the one before it saved
 cts: stamps $(RESULTS)/4_cts.odb
@@ -35,6 +35,13 @@ route: stamps $(RESULTS)/5_route.odb
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# A route stage that stopped after its first detailed route starts again from the database saved
+# there, with the antenna rounds.
+route-resume:
+	test -f $(RESULTS)/5_2_route_unrepaired.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_resume.tcl RUN_LOG_NAME_STEM=5_2_route_resume
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # final database and the flow's GDS
 final: stamps $(RESULTS)/6_final.odb

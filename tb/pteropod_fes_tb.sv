@@ -728,23 +728,10 @@ module pteropod_fes_tb;
                      status));
   endtask
 
-  task automatic bist_run(bit probe_tables);
-    logic [63:0] status;
-    logic [63:0] value;
-    real start;
+  // poll STATUS until bist_done, within the BIST limit of the accepted command
+  task automatic bist_wait(real start, output logic [63:0] status, output real busy_until);
     real deadline;
-    real busy_until;
-    reg_write(REG_COMMAND, COMMAND_BIST_START);
-    start = spi_done_time;
     deadline = start + (BIST_LIMIT_CYCLES + 8) * clk_period;
-    reg_read(REG_STATUS, status);
-    if (!status[STATUS_BIST_BUSY] || status[STATUS_BIST_DONE] || status[STATUS_BIST_REFUSED])
-      fail($sformatf("accepted bist_start: STATUS %h, expected bist_busy only", status));
-    if (probe_tables) begin
-      table_read(SPACE_SEQUENCE, 0, value);
-      expect_value("sequence table read during BIST", value, 0);
-      table_write(SPACE_SEQUENCE, 1, 64'h0123_4567_89AB_CDEF);
-    end
     busy_until = start;
     forever begin
       reg_read(REG_STATUS, status);
@@ -758,6 +745,24 @@ module pteropod_fes_tb;
       end
     end
     $display("note: BIST done within %0d clk cycles", int'((spi_done_time - start) / clk_period));
+  endtask
+
+  task automatic bist_run(bit probe_tables);
+    logic [63:0] status;
+    logic [63:0] value;
+    real start;
+    real busy_until;
+    reg_write(REG_COMMAND, COMMAND_BIST_START);
+    start = spi_done_time;
+    reg_read(REG_STATUS, status);
+    if (!status[STATUS_BIST_BUSY] || status[STATUS_BIST_DONE] || status[STATUS_BIST_REFUSED])
+      fail($sformatf("accepted bist_start: STATUS %h, expected bist_busy only", status));
+    if (probe_tables) begin
+      table_read(SPACE_SEQUENCE, 0, value);
+      expect_value("sequence table read during BIST", value, 0);
+      table_write(SPACE_SEQUENCE, 1, 64'h0123_4567_89AB_CDEF);
+    end
+    bist_wait(start, status, busy_until);
     // the window that the BIST power run averages over: from the accepted command to the last busy status
     $display("FIGURE bist_start_ns %0d", longint'(start));
     $display("FIGURE bist_end_ns %0d", longint'(busy_until));
@@ -1295,6 +1300,69 @@ module pteropod_fes_tb;
     check_reg(REG_CAL_TARGET, 64'h0F0F_0F0F, "CAL_TARGET written after a stalled transaction");
   endtask
 
+  // soft_reset and bist_start in one COMMAND write, each acting on the state before the write
+  task automatic test_command_both();
+    logic [63:0] status;
+    real start;
+    real busy_until;
+    load_case("basic");
+    apertures_allowed = aperture_total;
+    power_up(1'b1);
+    load_tables();
+
+    // a dropped firing moves the pointer to entry 1 and leaves nothing to drain
+    table_write(SPACE_SEQUENCE, 0, seq_table[0][63:0] ^ 64'h1);
+    start_run();
+    start_traffic(0, 1, 250);
+    wait_traffic_sent();
+    reg_write(REG_CTRL, ctrl_value(0));
+    #1000.0;
+    check_counters(1, 1, 0, 0);
+    check_reg(REG_SEQ_POINTER, 1, "SEQ_POINTER after a dropped firing");
+
+    // during BIST: soft reset ignored, start refused, the BIST goes on and passes
+    reg_write(REG_COMMAND, COMMAND_BIST_START);
+    start = spi_done_time;
+    reg_write(REG_COMMAND, COMMAND_SOFT_RESET | COMMAND_BIST_START);
+    check_reg(REG_STATUS, 64'(1 << STATUS_BIST_BUSY | 1 << STATUS_BIST_REFUSED),
+              "STATUS after both bits during BIST");
+    check_reg(REG_SEQ_POINTER, 1, "SEQ_POINTER after both bits during BIST");
+    bist_wait(start, status, busy_until);
+    expect_value("STATUS at the end of the BIST", status, 64'(1 << STATUS_BIST_DONE | 1 << STATUS_BIST_REFUSED));
+    check_reg(REG_BIST_RESULT, 0, "BIST_RESULT of the BIST that both bits did not disturb");
+    check_reg(REG_SEQ_POINTER, 1, "SEQ_POINTER after that BIST");
+
+    // idle: both act, and the BIST runs whole and passes
+    reg_write(REG_COMMAND, COMMAND_SOFT_RESET | COMMAND_BIST_START);
+    start = spi_done_time;
+    check_reg(REG_STATUS, 64'(1 << STATUS_BIST_BUSY), "STATUS after both bits with the datapath idle");
+    check_reg(REG_SEQ_POINTER, 0, "SEQ_POINTER after both bits with the datapath idle");
+    bist_wait(start, status, busy_until);
+    expect_value("STATUS at the end of the BIST started with a soft reset", status, 64'(1 << STATUS_BIST_DONE));
+    check_reg(REG_BIST_RESULT, 0, "BIST_RESULT of the BIST started with a soft reset");
+    check_counters(1, 1, 0, 0);
+
+    // exact traffic afterwards, and both bits during its drain
+    load_tables();
+    start_run();
+    start_traffic(0, firing_total, 250);
+    fork
+      arm_selects(0);
+    join_none
+    wait_traffic_sent();
+    select_on = 1'b0;
+    reg_write(REG_CTRL, ctrl_value(0));
+    wait (in_aperture && slot >= 3000);
+    abandon_on_write = 1'b1;
+    reg_write(REG_COMMAND, COMMAND_SOFT_RESET | COMMAND_BIST_START);
+    check_reg(REG_STATUS, 64'(1 << STATUS_BIST_DONE | 1 << STATUS_BIST_REFUSED),
+              "STATUS after both bits during a drain");
+    check_counters(1 + firing_count_total, 1 + drop_total, overrun_total, aperture_total);
+    #20000.0;
+    check_reg(REG_STATUS, 64'(1 << STATUS_BIST_DONE | 1 << STATUS_BIST_REFUSED),
+              "STATUS 20 us after both bits during a drain");
+  endtask
+
   // watchdog
   initial begin
     wait (clocks_ready);
@@ -1326,6 +1394,8 @@ module pteropod_fes_tb;
       test_reset_soft();
     else if (test_name == "reset_clocks")
       test_reset_clocks();
+    else if (test_name == "command_both")
+      test_command_both();
     else
       fail($sformatf("unknown test %s", test_name));
 
@@ -1335,10 +1405,10 @@ module pteropod_fes_tb;
       $display("FIGURE peak_start_ns %0d", longint'(peak_start));
       $display("FIGURE peak_end_ns %0d", longint'(peak_end));
     end
-    if (drains_measured > 0 || latency_count > 0) begin
+    if (drains_measured > 0)
       $display("FIGURE drain_cycles %0d", drain_cycles_max);
+    if (latency_count > 0)
       $display("FIGURE select_latency_cycles %0d", latency_max);
-    end
     $display("note: %0d slot mismatches, %0d apertures drained, %0d select changes measured",
              slot_errors, apertures_done, latency_count);
     if (errors == 0)
