@@ -5,11 +5,16 @@ pteropod-fes is delivered as a complete chip with its pad ring, seal ring and
 fill. It has one level, ``pteropod_fes``, so its flat timing is its sign-off
 timing.
 
-Unless a table says otherwise, the figures come from the whole sign-off run
-of the variant ``base_eco`` at commit d0d8d13 (run record "ECO on the second
-routed database", section "Whole sign-off of base_eco") and from the BIST
-power run of the same ``make signoff``. A later routed database replaces
-``base_eco``, and its sign-off run will replace these figures.
+Unless a table says otherwise, the figures come from one whole sign-off run
+and from the BIST power run of the same ``make signoff``. They are written
+from that run's output by ``make integration-figures`` into
+``integration_figures.rst``, which this chapter includes, and the sign-off run
+of a later routed database replaces them. The table below names the run and
+its database.
+
+.. include:: integration_figures.rst
+   :start-after: .. section source
+   :end-before: .. end source
 
 Pad order
 ---------
@@ -30,63 +35,27 @@ specification's. A setup margin is time that the board may add to the late
 edge of the budget, and a hold margin is time that it may take from the early
 edge. The margins are the worst slack over the ports of each row in the
 ``func`` mode, at the slow, typical and fast corners, from the per-endpoint
-timing of the ``base_eco`` sign-off run. The ``mbist`` mode gives the same
-figures.
+timing of the sign-off run.
 
-.. list-table:: Budgets and margins at the pads, ``base_eco``
-   :header-rows: 1
-
-   * - Ports
-     - Reference
-     - Budget
-     - Setup margin, slow / typical / fast (ns)
-     - Hold margin, slow / typical / fast (ns)
-   * - ``adc_frame``, ``adc_data_a``, ``adc_data_b``
-     - rising ``adc_clk``
-     - change from 1.0 ns to 4.5 ns after the edge, so valid from 4.5 ns to
-       11.0 ns
-     - 3.38 / 4.12 / 4.53 (``adc_data_b[1]``, ``adc_data_a[5]``)
-     - 0.51 / 0.67 / 0.76 (``adc_data_b[7]``)
-   * - ``out_valid``, ``out_aperture``, ``out_data``
-     - rising ``out_clk`` at its pad
-     - receiver setup 7.5 ns and hold 1.0 ns, 10 pF on every pin
-     - 2.83 / 3.55 / 3.90 (``out_data[8]``)
-     - 2.97 / 2.80 / 2.81 (``out_valid``)
-   * - ``cath_sel``
-     - the ``clk`` edge that changes it
-     - stable 14 ns after that edge, held for four ``clk`` cycles
-       (33.3 ns) until the catheter's strobe
-     - 9.65 / 13.31 / 15.23 (``cath_sel[1]``)
-     - 6.82 / 4.03 / 2.69 (``cath_sel[3]``)
-   * - ``spi_cs_n``, ``spi_mosi``
-     - rising ``spi_sck``
-     - change from 0 ns to 20 ns after a rising edge
-     - 27.46 / 28.44 / 28.96 (``spi_mosi``)
-     - above 0.6 / 0.51 / 0.24 (``spi_mosi``)
-   * - ``spi_miso``
-     - rising ``spi_sck``
-     - launched on a rising edge, needed 18 ns before the next one, master
-       hold 0 ns
-     - 23.21 / 26.53 / 28.24
-     - 6.96 / 4.05 / 2.65
-   * - ``spi_cs_n`` falling, as the release of the SPI clear
-     - the first rising ``spi_sck``
-     - recovery and removal of the shift register and bit counter
-     - 25.41 / 27.17 / 28.16 (recovery)
-     - 1.36 / 0.72 / 0.39 (removal)
+.. include:: integration_figures.rst
+   :start-after: .. section board-timing
+   :end-before: .. end board-timing
 
 The ADC margins are those of the capture registers. ``adc_data_a[7:0]`` also
 feed the scan chain heads, which are timed in every mode but take no data in
-operation. At the slow corner the run lists another path as the worst hold
-path of each SPI input register, so the ``spi_mosi`` figure there is a lower
-bound. ``out_clk`` leaves through the same pad type into the same 10 pF as
-the data. The select lines change once per firing and the catheter latches
-them four ``clk`` cycles later, which is the multicycle path of the
-constraints and is asserted by the testbench.
+operation. The run lists only the worst path of each endpoint in each path
+group. Where that path starts elsewhere, the margin of the port itself is not
+known, and a figure marked "at least" is the least slack at the registers that
+the port feeds, which is a lower bound. ``spi_cs_n`` feeds no data input, so
+its margins are those of the release of the SPI clear. ``out_clk`` leaves
+through the same pad type into the same 10 pF as the data. The select lines
+change once per firing and the catheter latches them four ``clk`` cycles
+later, which is the multicycle path of the constraints and is asserted by the
+testbench.
 
 ``rst_n`` is asynchronous and may be released at any time. Inside the chip
 its paths from the pad to every reset synchronizer and SPI register are
-bounded to 8 ns, and the longest has 2.74 ns to spare at the slow corner.
+bounded, and the table gives the margin of the longest.
 ``test_mode`` and ``scan_enable`` must be tied low on a board that does not
 test the chip.
 
@@ -185,9 +154,12 @@ output stage two ``clk_div2`` edges after. The soft reset itself starts within
 
 The reset tests of the testbench (``reset_rst_n``, ``reset_soft``,
 ``reset_clocks``) apply each reset in mid-firing and mid-drain and make an
-access in the first transaction after each reset ends. They pass on the RTL
-and on the final netlist of ``base_eco`` (sign-off ``gatesim``, from three
-random starts and from all ones).
+access in the first transaction after each reset ends. The sign-off run gives
+their results on the RTL and on the final netlist (``gatesim``):
+
+.. include:: integration_figures.rst
+   :start-after: .. section reset-tests
+   :end-before: .. end reset-tests
 
 Test
 ----
@@ -224,65 +196,26 @@ edge until 1.0 ns after it, as the ``shift`` and ``capture`` constraints time
 them. ``rst_n`` must stay high through shift and capture. Held low, it clears
 every register of every chain and forces every output low, ``out_data``
 included. Released 1.0 ns after a rising ``clk`` edge, the earliest that the
-constraints allow, it has 0.009 ns of removal margin at the slow corner, so a
+constraints allow, it has the removal margin given in the table below. A
 pattern that releases ``rst_n`` should do so well after that edge.
 
-.. list-table:: Scan chains (flow report of ``base``)
-   :header-rows: 1
+.. include:: integration_figures.rst
+   :start-after: .. section scan-ports
+   :end-before: .. end scan-ports
 
-   * - Chain
-     - Scan in
-     - Scan out
-     - Registers
-     - First register
-   * - 0
-     - ``adc_data_a[0]``
-     - ``out_data[0]``
-     - 614
-     - ``u_calibration.u_accumulator.write_data_q[16]``
-   * - 1
-     - ``adc_data_a[1]``
-     - ``out_data[1]``
-     - 613
-     - ``u_calibration.u_accumulator.write_data_q[0]``
-   * - 2
-     - ``adc_data_a[2]``
-     - ``out_data[2]``
-     - 613
-     - ``u_lane_b.taps[6]``
-   * - 3
-     - ``adc_data_a[3]``
-     - ``out_data[3]``
-     - 613
-     - ``u_lane_b.part_high[32]``
-   * - 4
-     - ``adc_data_a[4]``
-     - ``out_data[4]``
-     - 613
-     - ``u_lane_b.part_high[49]``
-   * - 5
-     - ``adc_data_a[5]``
-     - ``out_data[5]``
-     - 613
-     - ``u_clock_control.out_clock``, on the falling ``clk`` edge
-   * - 6
-     - ``adc_data_a[6]``
-     - ``out_data[6]``
-     - 613
-     - ``u_aperture_memory.g_bank[4].u_bank.read_data[0]``
-   * - 7
-     - ``adc_data_a[7]``
-     - ``out_data[7]``
-     - 613
-     - ``u_aperture_memory.g_bank[2].u_bank.write_data_q[0]``
+.. include:: integration_figures.rst
+   :start-after: .. section scan-chains
+   :end-before: .. end scan-chains
 
-A full load takes 614 shift cycles, 24.6 us at 25 MHz. Chain 5 takes its
-first bit on the falling ``clk`` edge, 20 ns after the rising one, which the
-input timing above covers (10.6 ns of setup margin at the slow corner). In
-``base_eco`` the head of chain 6 misses hold by 0.077 ns at the slow corner
-in ``shift`` and ``capture``, an open item of its sign-off. The second ECO round
-``base_eco_eco`` meets it with 0.006 ns (sign-off slack check only). The scan
-shift simulation of the final netlist passes through all eight chains.
+The chain whose first register is on the falling ``clk`` edge takes its first
+bit 20 ns after the rising one, which the input timing above covers with the
+setup margin that the table gives for its head. A negative margin in the
+table is an open item of the sign-off run. The scan shift simulation of the
+final netlist (``make scan-sim``) shifts a pattern through every chain:
+
+.. include:: integration_figures.rst
+   :start-after: .. section scan-load
+   :end-before: .. end scan-load
 
 Memory BIST is run over SPI at the functional 120 MHz ``clk``, with
 ``test_mode`` and ``scan_enable`` low:
@@ -300,9 +233,14 @@ Memory BIST is run over SPI at the functional 120 MHz ``clk``, with
 
 BIST runs March C- on the 11 memories in five groups (bank pairs, then the
 three tables) and takes at most 25,000 ``clk`` cycles. The testbench's
-``bist`` run measured 175.9 us, about 21,100 cycles, to the last busy status
-of its 4.4 us polling. During BIST, table writes are ignored, table reads
-return 0 and the registers stay accessible.
+``bist`` run measures it to the last busy status of its 4.4 us polling:
+
+.. include:: integration_figures.rst
+   :start-after: .. section bist
+   :end-before: .. end bist
+
+During BIST, table writes are ignored, table reads return 0 and the registers
+stay accessible.
 
 Power
 -----
@@ -326,54 +264,27 @@ Power
      - 0 V, pad ring
      - 8, 22, 43, 69
 
-Power was computed at the typical corner from the testbench's activity: the
-peak workload (a receive window on both lanes with calibration accumulating
-while the previous aperture drains, 289.1 us to 299.6 us of the ``workload``
-run) and the BIST run (356.6 us to 532.5 us of the ``bist`` run). The
-activity comes from a simulation without cell delays, so glitch power is left
-out. The analysis does not split the pad cells' power between ``IOVDD`` and ``VDD``,
-so the core current counts the core cells and macros alone, and the pad
-current is an estimate with all pad power on ``IOVDD``.
+Power was computed at the typical corner from the testbench's activity in
+two windows, which the table gives: the peak workload (a receive window on
+both lanes with calibration accumulating while the previous aperture drains)
+and the memory BIST run. The activity comes from a simulation without cell
+delays, so glitch power is left out. The analysis does not split the pad
+cells' power between ``IOVDD`` and ``VDD``, so the core current counts the
+core cells and macros alone, and the pad current is an estimate with all pad
+power on ``IOVDD``.
 
-.. list-table:: Power and current, ``base_eco``
-   :header-rows: 1
+.. include:: integration_figures.rst
+   :start-after: .. section power
+   :end-before: .. end power
 
-   * - Run
-     - Total
-     - Core cells and macros
-     - Pad cells
-     - ``VDD`` current (core)
-     - ``IOVDD`` current (estimate)
-   * - peak workload
-     - 106.9 mW
-     - 69.7 mW
-     - 37.2 mW
-     - 58.1 mA, 14.5 mA a pad
-     - 11.3 mA
-   * - memory BIST
-     - 73.8 mW
-     - 66.2 mW
-     - 7.6 mW
-     - 55.2 mA, 13.8 mA a pad
-     - 2.3 mA
-
-The static drop is computed with ideal supplies at eight feed points on each
-core net and no current from the pad cells. The specification's limit is 2%
-at 1.25 times the peak workload's power, which is 1.6% at the simulated
+The static drop is computed with ideal supplies at the feed points of each
+core net (below) and no current from the pad cells. The specification's limit
+is 2% at 1.25 times the peak workload's power, which is 1.6% at the simulated
 power. The drop of the package and the board comes on top of these figures.
 
-.. list-table:: Static IR drop, ``base_eco``
-   :header-rows: 1
-
-   * - Run
-     - ``VDD``
-     - ``VSS``
-   * - peak workload
-     - 0.95% (11.4 mV), worst at (1297.2, 1387.6)
-     - 0.74% (8.9 mV), worst at (1412.8, 1587.3)
-   * - memory BIST
-     - 0.78% (9.4 mV)
-     - 0.66% (8.0 mV)
+.. include:: integration_figures.rst
+   :start-after: .. section ir-drop
+   :end-before: .. end ir-drop
 
 Each core pad drives the supply rail inside the pad ring, and the core ring's
 TopMetal2 straps run out to that rail about every 110 um. The feed points are
@@ -381,38 +292,13 @@ the ends of the two straps nearest each core pad, one on either side of its
 centre, 1 um inside the strap's outer end. The resistance of the rail between
 pad and strap, about 0.1 ohm, is left out. ``make feed-points`` derives them
 from the final database (``scripts/feed_points.tcl``) and prints them as the
-``sources.VDD`` and ``sources.VSS`` lines of the sign-off configuration. On
-``base_eco`` and ``base_eco_eco`` it gives the points below, which are those
-of the sign-off configuration.
+``sources.VDD`` and ``sources.VSS`` lines of the sign-off configuration. The
+points below are those of the sign-off run's configuration, checked against
+the feed points of its IR analyses.
 
-.. list-table:: Feed points on TopMetal2 (um)
-   :header-rows: 1
-
-   * - Side
-     - ``VDD`` pad
-     - ``VDD`` points
-     - ``VSS`` pad
-     - ``VSS`` points
-   * - west
-     - 67
-     - (281.0, 1231.0), (281.0, 1450.0)
-     - 68
-     - (301.0, 1193.7), (301.0, 1257.7)
-   * - north
-     - 45
-     - (1372.0, 2332.0), (1543.0, 2332.0)
-     - 44
-     - (1468.0, 2312.0), (1569.7, 2312.0)
-   * - east
-     - 25
-     - (2332.0, 1286.0), (2332.0, 1458.0)
-     - 23
-     - (2312.0, 1140.7), (2312.0, 1226.7)
-   * - south
-     - 6
-     - (1111.5, 281.0), (1276.5, 281.0)
-     - 7
-     - (1325.7, 301.0), (1394.7, 301.0)
+.. include:: integration_figures.rst
+   :start-after: .. section feed-points
+   :end-before: .. end feed-points
 
 Constraints
 -----------
@@ -477,4 +363,5 @@ from the final database of ``FLOW_VARIANT``.
 
 The gate-level simulation of sign-off writes its own netlist from the same
 final database. It differs from ``pteropod_fes_sim.v`` only by the antenna
-diodes (193 in ``base_eco``) and the 76 bond pads, which have no function.
+diodes (counted in the first table of this chapter) and the 76 bond pads,
+which have no function.

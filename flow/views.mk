@@ -8,7 +8,7 @@ VIEW_MODES = func mbist shift capture
 STA ?= sta
 TOP_RTL = rtl/pteropod_fes.sv
 
-.PHONY: views pinout feed-points
+.PHONY: views pinout integration-figures feed-points
 
 define require
 	@for file in $(1); do \
@@ -59,6 +59,17 @@ pinout:
 	$(call require,$(VIEWS_ODB))
 	ODB=$(VIEWS_ODB) RTL=$(TOP_RTL) OUTPUT=doc/pinout.rst \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/pinout.tcl
+
+# the run figures of doc/integration.rst, from the output of one whole make signoff; the source
+# names that run, for example INTEGRATION_SOURCE="chip_eco, commit abc1234"
+INTEGRATION_SIGNOFF ?= build/signoff/pteropod_fes
+INTEGRATION_VARIANT ?= $(FINAL_VARIANT)
+INTEGRATION_SOURCE ?=
+
+integration-figures:
+	@test -n "$(INTEGRATION_SOURCE)" || { echo "$@: INTEGRATION_SOURCE must name the sign-off run"; exit 1; }
+	python3 scripts/integration_figures.py $(INTEGRATION_SIGNOFF) --variant $(INTEGRATION_VARIANT) \
+	  --source "$(INTEGRATION_SOURCE)"
 
 # sources.VDD and sources.VSS of signoff/pteropod_fes.toml
 feed-points:

@@ -143,6 +143,7 @@ which CI does not reach; `signoff run --only lock,design` passes on them.
 | `make views` | from the final database: the LVS and simulation netlists, the SDC of each mode, SPEF and Liberty for each corner, the LEF abstract and the pinout, each with its check |
 | `make pinout`, `make feed-points` | doc/pinout.rst from a database, checked against the RTL's ports; the IR-drop sources of the sign-off configuration |
 | `make signoff` | the chip rebuilt to its routed database, the ECO rounds, the last round's GDS and views, the whole sign-off, the BIST power run (`scripts/power_bist.sh`) and the project's own checks; `SIGNOFF_ARGS` passes options such as `--record` |
+| `make integration-figures INTEGRATION_SOURCE="chip_eco, commit abc1234"` | doc/integration_figures.rst, the run figures of doc/integration.rst, from the output of one whole `make signoff` (`INTEGRATION_SIGNOFF`, `INTEGRATION_VARIANT`, default `FLOW_VARIANT_eco`) |
 | `make check-spares`, `check-decap`, `check-utilization`, `check-clock-tree`, `scan-sim` | the project's own checks on the final database |
 | `make image-routed` | the layout picture from the sealed GDS |
 | `make eco` | the ECO rounds on the final database: each finds its edits from its source's own timing and antenna check (`flow/eco_find.sh`), into `FLOW_VARIANT_eco1` and then `FLOW_VARIANT_eco` (flow/eco.mk) |
