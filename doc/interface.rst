@@ -158,7 +158,11 @@ least 1 us after the run starts.
 Clearing ``CTRL.run`` ends the run. A firing that is being received is
 finished and stored first. The open aperture then closes and drains. Markers
 that arrive while no run is active are ignored, and ``cath_sel`` keeps its
-value.
+value. If ``CTRL.run`` is set again before the run has ended, the run goes on
+as if it had not been cleared.
+
+A run start does not wait for calibration. When ``run`` and ``cal_en`` are set
+in one write, the accumulator clear ends before the first marker may arrive.
 
 Marker and select
 -----------------
@@ -216,7 +220,8 @@ the correction table applies from that element's next firing.
 
 The build parameter ``TAPS`` (``T``, 2 to 6) sets the tap width
 ``B = floor(36/T)`` and the tap scale ``S = B - 2``. Bits of ``[35:0]`` above
-``T*B`` are unused. The current build has ``T = 4``, so ``B = 9`` and ``S = 7``.
+``T*B`` are unused. The current build has ``T = 2``, so ``B = 18`` and
+``S = 16``.
 
 For the sample ``x[n]`` at depth ``n`` of a firing, with ``sat16`` limiting a
 value to -32,768 to 32,767 and ``>>>`` an arithmetic shift that rounds toward
@@ -286,7 +291,9 @@ Calibration
 With ``CTRL.cal_en`` set, every accepted firing adds to its receive elements'
 entries in the accumulator memory. Setting ``cal_en`` first clears all 64
 entries, which takes at most 100 ``clk`` cycles. Firings whose header arrives
-during the clear are not accumulated.
+during the clear are not accumulated. ``cal_en`` is judged at each accepted
+firing's header. Clearing it stops accumulation from the next header, and the
+update of a firing whose header arrived with ``cal_en`` set still completes.
 
 For each lane, over the fixed early window of depths 32 to 63:
 
@@ -330,11 +337,17 @@ rounded down, tap ``c`` is ``floor((64 - f') * U / 64)``, tap ``c + 1`` is
 for a delay of ``c + f'/64`` samples. Bits ``[35:0]`` are rewritten whole, so
 unused tap bits become 0. The whole delay and bits ``[37:36]`` are kept. Both
 elements of a firing are updated within 200 ``clk`` cycles after its depth 63
-has been corrected, and the element's next firing uses the new word.
+has been corrected, and the element's next firing uses the new word. When
+both lanes name the same receive element, it is updated twice, and lane B's
+update starts from the accumulator entry and correction word that lane A's
+update left.
 
 A calibration update and an SPI write to the same correction entry never
-interleave. An SPI write that arrives during an update is applied after it, so
-the SPI value stands.
+interleave. The step reads the correction word and later writes it back. An SPI
+write that arrives between that read and that write is held until the write is
+done, so the SPI value stands. An SPI write that is applied before the read,
+including one that arrives while the accumulator entry is being updated, is
+the word that the step starts from.
 
 SPI
 ---
@@ -378,11 +391,14 @@ with ``spi_cs_n`` low:
 ``spi_miso`` changes after rising edges. A read returns the value held at some
 moment between the 16th and the 24th edge. For a register that moment is
 within 6 ``clk`` cycles after the 16th edge. A write takes effect after the 88th
-edge, registers within 8 ``clk`` cycles and table entries within 40.
-``spi_cs_n`` must stay high for at least 100 ns between transactions. A
-transaction that ends before its 88th edge writes nothing. A command with a
-nonzero reserved field, a write to the accumulator memory or to a read-only
-register, and an access to an unlisted register have no effect and read 0.
+edge, registers within 8 ``clk`` cycles and table entries within 40. This is
+before the next transaction can reach its 16th edge, so transactions act in
+the order in which they are sent. ``spi_cs_n`` must stay high for at least
+100 ns between transactions. A transaction that ends before its 88th edge
+writes nothing, and edges after the 88th are ignored. A command with a nonzero
+reserved field or with space 4 to 7, a write to the accumulator memory or to a
+read-only register, and an access to an unlisted register have no effect and
+read 0. The read data of every write transaction is 0.
 
 Registers
 ~~~~~~~~~
@@ -439,8 +455,8 @@ by ``COMMAND.clear_counters`` and by ``rst_n``.
    * - 9
      - ``CAL_CONFIG``
      - RW
-     - ``[2:0]`` shift ``N`` (values above 5 act as 5), ``[15:8]`` gain step,
-       ``[31:16]`` deadzone
+     - ``[2:0]`` shift ``N`` (values above 5 act as 5 and read back as
+       written), ``[15:8]`` gain step, ``[31:16]`` deadzone
    * - 10
      - ``CAL_TARGET``
      - RW
@@ -458,7 +474,8 @@ Table access
 
 The sequence and correction tables are read and written over SPI at any time
 outside memory BIST. Their contents are undefined after power-up and must be
-loaded before a run. The accumulator memory is read only.
+loaded before a run. The accumulator memory is read only. The 6-bit index
+covers all 64 entries, so no table index is out of range.
 
 Memory BIST
 -----------
@@ -475,9 +492,11 @@ The memories are tested in five groups: banks 0 and 1, 2 and 3, 4 and 5, 6 and
 and ``BIST_RESULT`` holds a 1 for each memory that failed. A BIST run takes at
 most 25,000 ``clk`` cycles.
 
-During BIST, table writes over SPI are ignored and table reads return 0.
-Registers stay accessible, and a soft reset written during BIST is ignored. A
-run requested during BIST starts when BIST ends.
+During BIST, table writes over SPI are ignored, and reads of the tables and of
+the accumulator memory return 0. Registers stay accessible, and a soft reset
+written during BIST is ignored. A run requested during BIST starts when BIST
+ends, which is before the tables can be reloaded, so ``CTRL.run`` must not be
+set during BIST.
 A ``COMMAND`` write that sets both ``soft_reset`` and ``bist_start`` acts as
 two writes of one bit each, both judged on the state before the write. With the
 datapath idle and BIST not running, both act, and BIST runs to the end as after
@@ -498,11 +517,11 @@ Resets
      - Keeps
    * - ``rst_n`` low
      - every register of every domain, ``cath_sel`` to 0
-     - table contents
+     - contents of the tables and the accumulator memory
    * - ``COMMAND.soft_reset``
      - pointer, lanes, aperture state, ADC FIFO, output stage, calibration
        sequencer; any aperture in flight is abandoned
-     - registers, counters, tables, ``cath_sel``
+     - registers, counters, tables, accumulator memory, ``cath_sel``
    * - ``adc_clk`` stopped
      - nothing (the ADC side waits)
      -
@@ -513,9 +532,10 @@ Resets
 ``rst_n`` asserts asynchronously. Each clock domain leaves reset on its own
 clock, so a domain whose clock is stopped stays in reset. While the core is in
 reset the output port sends no valid slot and the SPI port writes nothing.
-The ADC port accepts no firing until the core and ADC sides have both left
-reset. A marker may come from 1 us after ``rst_n`` rises, with ``adc_clk``
-running.
+A write is lost if ``rst_n`` falls between the first edge of its transaction
+and the moment the write takes effect. The ADC port accepts no firing until
+the core and ADC sides have both left reset. A marker may come from 1 us after
+``rst_n`` rises, with ``adc_clk`` running.
 
 A domain leaves reset at the second rising edge of its own clock after its
 reset is released, and a register clocked on the rising edge first changes at
@@ -535,7 +555,17 @@ which the soft reset took effect and first changes at the seventh. A run
 requested by ``CTRL.run`` starts again at entry 0 once the datapath is idle,
 which after a soft reset is at that seventh edge, and entry 0's select code
 appears on ``cath_sel`` at the eleventh. A firing already in progress at the
-ADC port when the reset ends is ignored up to the next marker.
+ADC port when the reset ends is ignored up to the next marker. A marker that
+arrives while the reset is held is lost, its firing is ignored in the same
+way, and ``cath_sel`` keeps its value.
+
+A soft reset abandons a calibration update in progress. Each accumulator and
+correction entry then holds a whole word, either the old one or the updated
+one, and the firing's other element may be left without its update. With
+``cal_en`` set the accumulator is not cleared again after a soft reset, and
+accumulation goes on from the kept sums. A soft reset also stops an
+accumulator clear, which can only happen just after BIST, while the memory
+already holds zeros.
 
 The first SPI transaction may start 100 ns after ``rst_n`` rises. A register
 write or read in the first transaction after ``rst_n`` or after a soft reset
@@ -557,7 +587,8 @@ Where requests meet
      - applied in a cycle without a lane read or calibration update; lanes
        keep their latched word until the end of the firing
    * - SPI write and calibration update of one correction entry
-     - the update completes first, then the SPI write; the SPI value stands
+     - the SPI value stands, or the step starts from it if the SPI write lands
+       before the step reads the word
    * - SPI read of a table and a lane or calibration access
      - the SPI read waits a few cycles; the value is whole, from before or
        after the other access
@@ -583,6 +614,10 @@ Where requests meet
      - ignored, its word is taken as a sample
    * - ``COMMAND.clear_counters`` and a counted event in one cycle
      - the counter is cleared and the event is not counted
+   * - ``COMMAND.clear_counters`` with ``soft_reset`` or ``bist_start``, or
+       during BIST
+     - the counters are cleared, and the other bits act as they would without
+       it
    * - write to ``CAL_CONFIG`` or ``CAL_TARGET`` during a calibration update
      - the update may use the old or the new value of each field; write
        them with calibration idle

@@ -801,6 +801,37 @@ module pteropod_fes_tb;
                   $sformatf("correction table read at marker %0d", firing));
   endtask
 
+  // CTRL.run cleared and set again while a firing is received: the run goes on from the next entry
+  task automatic run_kept_in_firing(int firing);
+    int target;
+    target = marker_cycle(firing) + 30 - 438;
+    wait_adc(target);
+    reg_write(REG_CTRL, ctrl_value(0));
+    reg_write(REG_CTRL, ctrl_value(1));
+    if (spi_done_cycle > marker_cycle(firing) + 1000)
+      fail($sformatf("CTRL.run set again %0d adc cycles after the marker", spi_done_cycle - marker_cycle(firing)));
+    target = marker_cycle(firing) + 1200;
+    wait_adc(target);
+    check_reg(REG_SEQ_POINTER, 64'((firing + 1) % sequence_length),
+              "SEQ_POINTER after CTRL.run was cleared and set again during a firing");
+  endtask
+
+  // cal_en cleared once the header is in: that firing's update still completes
+  task automatic cal_off_after_header(int firing);
+    int target;
+    int element;
+    target = marker_cycle(firing) + 30 - 438;
+    wait_adc(target);
+    reg_write(REG_CTRL, ctrl_value(1) & ~64'h2);
+    if (spi_done_cycle < marker_cycle(firing) + 10 || spi_done_cycle > marker_cycle(firing) + 60)
+      fail($sformatf("cal_en cleared %0d adc cycles after the marker", spi_done_cycle - marker_cycle(firing)));
+    target = marker_cycle(firing) + 400;
+    wait_adc(target);
+    element = int'(firings[firing*WORDS][5:0]);
+    check_table(SPACE_ACCUMULATOR, element, expect_acc[element][63:0],
+                "accumulator after cal_en was cleared past the header");
+  endtask
+
   // traffic from a case, with its table writes and run stop at their firings
   task automatic case_traffic();
     bit first_write;
@@ -841,6 +872,10 @@ module pteropod_fes_tb;
         probe_status(4, 100, 64'h07);
         probe_status(4, 2000, 64'h05);
       end
+      if (test_name == "drops" && firing == firing_total - 1)
+        cal_off_after_header(firing);
+      if (test_name == "phase" && firing == 2)
+        run_kept_in_firing(firing);
       if (firing == stop_after) begin
         target = marker_cycle(firing) + 2;
         wait_adc(target);
@@ -1057,6 +1092,12 @@ module pteropod_fes_tb;
     table_write(SPACE_ACCUMULATOR, 5, ~accumulator);
     check_table(SPACE_ACCUMULATOR, 5, accumulator, "accumulator after a write");
 
+    // spaces 4 to 7 do nothing and read 0
+    spi_transfer(16'h5000 | 16'd10, 64'h0BAD_0BAD_0BAD_0BAD, value);
+    spi_transfer(16'hD000 | 16'd10, '0, value);
+    expect_value("read of space 5", value, 0);
+    check_table(SPACE_SEQUENCE, 10, 64'hDEAD_BEEF_0123_4567, "sequence table after a write to space 5");
+
     // a transaction that ends early writes nothing, one that ends 1 ns after its 88th edge writes
     spi_transfer(command_word(0, SPACE_REGISTERS, REG_CAL_TARGET), 64'h0BAD_0BAD, value, 87);
     spi_transfer(command_word(0, SPACE_REGISTERS, REG_CAL_TARGET), 64'h0BAD_0BAD, value, 40);
@@ -1064,7 +1105,12 @@ module pteropod_fes_tb;
     check_reg(REG_CAL_TARGET, 64'hA5C3_3C5A, "CAL_TARGET after aborted writes");
     check_table(SPACE_SEQUENCE, 10, 64'hDEAD_BEEF_0123_4567, "sequence table after an aborted write");
     spi_transfer(command_word(0, SPACE_REGISTERS, REG_CAL_TARGET), 64'h600D_F00D, value, 88, 1.0);
+    expect_value("read data of a register write", value, 0);
     check_reg(REG_CAL_TARGET, 64'h600D_F00D, "CAL_TARGET written with spi_cs_n 1 ns after the last edge");
+
+    // edges after the 88th are ignored
+    spi_transfer(command_word(0, SPACE_REGISTERS, REG_CAL_CONFIG), 64'h00AB_CD03, value, 96);
+    check_reg(REG_CAL_CONFIG, 64'h00AB_CD03, "CAL_CONFIG written by a transaction of 96 edges");
 
     // first transaction after a soft reset, a write and then a read
     reg_write(REG_COMMAND, COMMAND_SOFT_RESET);
@@ -1182,6 +1228,16 @@ module pteropod_fes_tb;
     #2000.0;
     select_on = 1'b0;
     check_counters(firing_count_total, drop_total, overrun_total, aperture_total);
+
+    // a table write that rst_n cuts short writes nothing
+    fork
+      table_write(SPACE_SEQUENCE, 0, ~seq_table[0][63:0]);
+      begin
+        #(80.0 * SPI_HALF);
+        chip_reset(300.0);
+      end
+    join
+    check_table(SPACE_SEQUENCE, 0, seq_table[0][63:0], "sequence table after a write cut short by rst_n");
   endtask
 
   task automatic test_reset_soft();
@@ -1361,6 +1417,18 @@ module pteropod_fes_tb;
     #20000.0;
     check_reg(REG_STATUS, 64'(1 << STATUS_BIST_DONE | 1 << STATUS_BIST_REFUSED),
               "STATUS 20 us after both bits during a drain");
+
+    // clear_counters acts during BIST and beside the other two bits
+    reg_write(REG_COMMAND, COMMAND_BIST_START);
+    start = spi_done_time;
+    reg_write(REG_COMMAND, COMMAND_SOFT_RESET | COMMAND_BIST_START | COMMAND_CLEAR_COUNTERS);
+    check_reg(REG_STATUS, 64'(1 << STATUS_BIST_BUSY | 1 << STATUS_BIST_REFUSED),
+              "STATUS after all three bits during BIST");
+    check_reg(REG_FIRING_COUNT, 0, "FIRING_COUNT after clear_counters during BIST");
+    check_reg(REG_DROP_COUNT, 0, "DROP_COUNT after clear_counters during BIST");
+    check_reg(REG_APERTURE_COUNT, 0, "APERTURE_COUNT after clear_counters during BIST");
+    bist_wait(start, status, busy_until);
+    check_reg(REG_BIST_RESULT, 0, "BIST_RESULT of the BIST that all three bits did not disturb");
   endtask
 
   // watchdog
