@@ -57,7 +57,7 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks spi_sck]
 set scan_data_pins [get_pins -quiet */SCD]
 if { [llength $scan_data_pins] > 0 } {
   # The chain heads take adc_data_a[7:0] on their scan data pins, which scan_enable selects in the
-  # shift mode only, so in the modes that source this file these inputs cross to clk nowhere. Two core
-  # periods leave room for the hold delay that the shift mode needs on them.
-  set_max_delay 16.0 -ignore_clock_latency -from [get_ports {adc_data_a[*]}] -to $scan_data_pins
+  # shift mode only, so in the modes that source this file these inputs cross to clk nowhere. Their
+  # bound counts to the heads' own clock, which leaves room for the hold delay that shift needs there.
+  set_max_delay 8.0 -from [get_ports {adc_data_a[*]}] -to $scan_data_pins
 }
