@@ -43,7 +43,8 @@ timing of the sign-off run.
 
 The ADC margins are those of the capture registers. ``adc_data_a[7:0]`` also
 feed the scan chain heads, which are timed in every mode but take no data in
-operation. The run lists only the worst path of each endpoint in each path
+operation, where their paths are bounded to 8 ns from the ADC clock's edge at
+its pad to the heads' own clock. The run lists only the worst path of each endpoint in each path
 group. Where that path starts elsewhere, the margin of the port itself is not
 known, and a figure marked "at least" is the least slack at the registers that
 the port feeds, which is a lower bound. ``spi_cs_n`` feeds no data input, so

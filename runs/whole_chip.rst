@@ -1,0 +1,155 @@
+Whole run of chip at commit 3045394
+===================================
+
+``make signoff SIGNOFF_ARGS="--record -j 8"`` in a clean clone of commit
+3045394 with an empty build folder, 8 threads, variant ``chip`` (the 52%
+outline, the planned clock tree, hold by corner). The end of a session
+stopped it in the first antenna round of the route stage. The stage was taken
+up again from the database that ``flow/antenna.tcl`` saves after the first
+detailed route, by the steps of ``flow/route_resume.tcl`` (``make
+route-resume``, committed later), and ``make signoff`` then went on from the
+stages its stamps kept.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+     - Elapsed
+   * - synthesis to detailed placement
+     - as ``chip`` of runs/outline.rst
+     - 14 min
+   * - clock tree and three hold sessions
+     - databases equal in size to those of ``chip2`` (runs/tree_and_hold.rst),
+       1,901 delay cells (1,589 at the bank inputs)
+     - 5 min
+   * - global route
+     - no overflow
+     - 10 min
+   * - first detailed route
+     - no violation after iteration 41 of 64, 52 antenna nets
+     - 53 min
+   * - antenna rounds
+     - 52, 5, 3 nets, 2 left; 315 diodes
+     - 98 min
+   * - final report
+     - 6_final.odb
+     - 7 min
+   * - ECO round 1 (``chip_eco1``)
+     - 12 edits, 614 nets rerouted, no violation after iteration 21
+     - 31 min
+
+Antenna rounds
+--------------
+
+Each round takes out the plain fill cells and the decap within 10 um of each
+violating gate, repairs with a ratio margin of 30, refills decap and routes
+again (``flow/antenna.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Nets
+     - Gates
+     - Decap taken out
+     - Diodes
+     - Reroute clean at iteration
+   * - 0
+     - 52
+     - 177
+     - 2,595
+     - 158
+     - 21
+   * - 1
+     - 5
+     - 17
+     - 340
+     - 26
+     - 16
+   * - 2
+     - 3
+     - 6
+     - 97
+     - 6
+     - 39
+
+Two nets were left for the ECO (``_00033_`` into bank 3's write enable
+register and ``_15452_``), both with a free site for a diode beside the gate.
+
+Clock tree after routing
+------------------------
+
+``make check-clock-tree``'s script on ``chip``'s routed database with the
+slow-corner SPEF that ``flow/views.tcl`` writes (before the ECO):
+
+.. code-block:: text
+
+   check_clock_tree: PASS clk: 4496 sinks, insertion 2.817 to 3.165 ns (limit 3.5), skew 0.348 ns (limit 0.6)
+   check_clock_tree: PASS adc_clk: 246 sinks, insertion 1.617 to 1.651 ns (limit 3.5), skew 0.034 ns (limit 0.6)
+   check_clock_tree: PASS spi_sck: 154 sinks, insertion 1.806 to 1.834 ns (limit 3.5), skew 0.028 ns (limit 0.6)
+   check_clock_tree: PASS clk_div2: 20 sinks, insertion 0.656 to 0.696 ns (limit 3.5), skew 0.040 ns (limit 0.6)
+
+Every SRAM clock pin passes against its read registers (the correction
+table's at 3.140 ns against 2.998 to 3.165 ns). ``clk`` has 0.348 ns of skew
+extracted against 0.183 ns at the tree stage, and 0.824 ns on ``base_eco``.
+
+ECO query on the routed chip
+----------------------------
+
+The query of the first ECO round (``flow/eco_find.sh``, one corner and mode a
+session, extracted parasitics) on ``chip``'s final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Hold, slow
+     - Hold, fast
+     - Setup, slow
+   * - func, mbist
+     - +0.243
+     - +0.051
+     - +0.090
+   * - shift, capture
+     - -0.534
+     - +0.008
+     - +0.335
+
+Setup binds at the memory collars' ``bist_fail`` registers. Every hold miss
+is at the slow corner in shift and capture, on paths from the ADC data pads,
+which carry scan data in test mode: seven chain heads' scan data pins
+(-0.534 to -0.001 ns) and three ADC input registers (-0.028 to +0.018 ns).
+The tester's inputs change 1.0 ns after the clock pad's edge, and the heads
+are clocked 2.8 to 3.2 ns after it.
+
+The query could not delay the heads enough. In the functional and BIST modes
+the same pad-to-head paths come under the 8 ns bound of the ADC-to-core
+crossing, with the input's 4.5 ns taken first, so setup left only 0.41 to
+1.02 ns at the slow corner: two heads got no delay cell (the smallest takes
+0.42 ns there), five got part of what they need, and the round's forecast
+kept -0.181 ns. A trial with buffers as the smallest delays (not committed)
+forecast -0.264 ns, since the pad nets that the buffers split are then
+estimated shorter than they were routed.
+
+Those paths are no crossing: ``scan_enable`` selects a head's scan data pin
+in the shift mode only, and holds it unselected in the modes that carry the
+bound. A bound of 16 ns in those modes (commit 8d8b72c) broke the
+specification's limit of 8 ns on a crossing's bound (``signoff --early``:
+``set_max_delay: 16 (at most 8)``). The constraints of commit ff56797 keep
+8 ns for the pad-to-head paths but count it to the heads' own clock, without
+``-ignore_clock_latency``, so that the heads' 2.8 to 3.2 ns of clock latency
+is room for delay. On the routed chip the correction table's head then has
+2.95 ns of setup slack in the functional mode at the slow corner, against
+0.41 ns, while the ADC register on the same pad keeps its ADC-clock check
+(3.65 ns), and ``signoff --early`` passes its sdc, constrained and
+exceptions checks. The flow's hold sessions and the ECO then have room to
+delay the heads. That needs a new whole run, from synthesis, since the
+constraints are an input of every stage.
+
+The run of commit 3045394 therefore cannot pass the sign-off. It was stopped
+after the second round's query, and ``chip_eco1`` went through the GDS and a
+whole sign-off run of its own as a pilot (below).
