@@ -153,3 +153,57 @@ constraints are an input of every stage.
 The run of commit 3045394 therefore cannot pass the sign-off. It was stopped
 after the second round's query, and ``chip_eco1`` went through the GDS and a
 whole sign-off run of its own as a pilot (below).
+
+Estimate against sign-off
+-------------------------
+
+``scripts/estimate_error.tcl`` timed ``chip_eco1``'s final database in the
+functional mode with the flow's estimate (placement parasitics, clock wires
+as Metal5), one corner a session, and ``scripts/estimate_error.py`` compared
+it endpoint by endpoint with the pilot sign-off run's ``sta.tsv`` of the same
+database (sign-off minus estimate). On ``base_eco`` the same scripts give
+the figures of runs/tree_and_hold.rst (1st percentile -0.126 ns by their
+rounding, -0.125 there).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Endpoints
+     - Median
+     - 1st percentile
+     - Worst
+     - Passing the estimate, failing sign-off
+   * - hold, fast, estimate under 0.3 ns
+     - 7,567
+     - -0.004
+     - -0.046
+     - -0.122 (bank 6 ``A_BIST_ADDR[5]``)
+     - 0
+   * - hold, slow, estimate under 0.3 ns
+     - 20
+     - +0.048
+     - -0.036
+     - -0.036
+     - 0
+   * - setup, slow, estimate under 1.0 ns
+     - 508
+     - 0.000
+     - -0.021
+     - -0.672 (bank 6 collar ``bist_fail``)
+     - 0
+   * - same, ``base_eco`` (old tree)
+     - 500
+     - -0.169
+     - -0.358
+     - -0.454
+     - 0
+
+With the planned tree the estimate is close to sign-off: the old tree's
+errors came from its clock branches over the bank row. ``HOLD_SLACK_MARGIN``
+stays at 0.1 ns, twice the 1st percentile at the fast corner, and no endpoint
+that the estimate passed failed at sign-off. ``SETUP_SLACK_MARGIN`` stays at
+0.2 ns, ten times the 1st percentile. The worst setup error is on the memory
+collars' ``bist_fail`` registers, where a ``sg13g2_buf_1`` drives a routed
+net of 174 fF (0.82 ns at the slow corner); no margin of the flow covers
+0.67 ns, and these registers pass at sign-off with 0.108 ns or more.
