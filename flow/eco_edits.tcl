@@ -49,20 +49,23 @@ namespace eval eco {
   }
 
   # A net to be changed loses its wires first, since the incremental global router cannot follow
-  # an edit of a routed net (GRT-0703); it is routed again with the others.
-  proc mark { net } {
+  # an edit of a routed net (GRT-0703); it is routed again with the others. A net that only resizes
+  # or diodes changed is marked as such, and the query keeps its extracted parasitics.
+  proc mark { net { change edit } } {
     variable changed
     if { $net != "NULL" && ![$net isSpecial] } {
-      dict set changed [$net getName] 1
+      if { $change == "edit" || ![dict exists $changed [$net getName]] } {
+        dict set changed [$net getName] $change
+      }
       if { [$net getWire] != "NULL" } {
         odb::dbWire_destroy [$net getWire]
       }
     }
   }
 
-  proc mark_inst { inst } {
+  proc mark_inst { inst { change edit } } {
     foreach iterm [$inst getITerms] {
-      mark [$iterm getNet]
+      mark [$iterm getNet] $change
     }
   }
 
@@ -162,6 +165,36 @@ namespace eval eco {
     note "$cell at ($x, $y) drives [llength $loads] loads of $net_name"
   }
 
+  # Another master of the cell's footprint in its place, larger for setup. The cell stays where it
+  # is; the ECO's legalizer moves it if it no longer fits there.
+  proc resize { name master_name } {
+    set inst [find_inst $name]
+    set master [[ord::get_db] findMaster $master_name]
+    if { $master == "NULL" } {
+      error "eco: no master $master_name"
+    }
+    if { [get_lib_cells -quiet */$master_name] == "" } {
+      error "eco: $master_name is in no liberty read"
+    }
+    if { ![info exists ::env(DONT_USE_CELLS)] } {
+      error "eco: DONT_USE_CELLS is not set, so $master_name cannot be checked against it"
+    }
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if { [string match $pattern $master_name] } {
+        error "eco: $master_name is a dont-use cell ($pattern)"
+      }
+    }
+    set old [$inst getMaster]
+    if { [$inst isDoNotTouch] || [$old isBlock] || [$old isPad] } {
+      error "eco: $name ([$old getName]) is dont_touch, a macro or a pad"
+    }
+    if { ![$inst swapMaster $master] } {
+      error "eco: $name ([$old getName]) cannot take $master_name"
+    }
+    mark_inst $inst resize
+    note "resize $name from [$old getName] to $master_name"
+  }
+
   # A diode beside an input pin, on its net: at the place given in microns (a free site that the
   # ECO's legalizer keeps), or else at the pin, from where the legalizer moves it.
   proc diode_at { pin { x {} } { y {} } } {
@@ -169,7 +202,7 @@ namespace eval eco {
     set iterm [find_iterm $pin]
     set inst [$iterm getInst]
     set master [[ord::get_db] findMaster sg13g2_antennanp]
-    mark [$iterm getNet]
+    mark [$iterm getNet] diode
     set diode [odb::dbInst_create [block] $master eco_diode_[incr serial]]
     if { $x != {} } {
       set x [ord::microns_to_dbu $x]
@@ -183,7 +216,7 @@ namespace eval eco {
     $diode setLocation $x $y
     $diode setPlacementStatus PLACED
     [$diode findITerm A] connect [$iterm getNet]
-    mark [$iterm getNet]
+    mark [$iterm getNet] diode
     note "diode [$diode getName] at $pin on [[$iterm getNet] getName]"
   }
 }

@@ -13,6 +13,17 @@ list=$3
 root=$(cd "$(dirname "$0")/.." && pwd)
 platform=$FLOW_HOME/platforms/ihp-sg13g2
 export HOLD_MARGIN SETUP_MARGIN FLOW_HOME PDK_ROOT
+
+# The cells that the flow may not use, which no resize may take: the design's list and the
+# platform's additions, as ORFS joins them.
+DONT_USE_CELLS=$(awk '/^export DONT_USE_CELLS/ { take = 1; sub(/^export DONT_USE_CELLS *\+?= */, "") }
+  take { line = $0; sub(/\\$/, "", line); printf "%s ", line; if ($0 !~ /\\$/) take = 0 }' \
+  "$root/flow/config.mk" "$platform/config.mk")
+if [ -z "${DONT_USE_CELLS// /}" ]; then
+  echo "eco_find: FAIL no DONT_USE_CELLS in flow/config.mk or $platform/config.mk"
+  exit 1
+fi
+export DONT_USE_CELLS
 export ODB=$source/6_final.odb SOURCE=$source/6_final.odb
 modes="func mbist shift capture"
 corners="slow fast"
@@ -70,11 +81,13 @@ if grep -q '^eco::' "$query/list_first.tcl"; then
   run_pass forecast "$query/list.tcl"
   {
     echo
-    echo "# forecast with the edits, worst hold and setup slack (ns)"
+    echo "# forecast with the edits, worst hold and setup slack (ns), and as routed"
     for mode in $modes; do
       for corner in $corners; do
-        awk -v session="$mode $corner" '$1 == "worst" { print "# " session ": hold " $2 ", setup " $3 }' \
-          "$query/forecast/${mode}_$corner.txt"
+        awk -v session="$mode $corner" '$1 == "worst" { figures[FILENAME] = $2 " " $3 }
+          END { split(figures[ARGV[1]], after, " "); split(figures[ARGV[2]], before, " ")
+                print "# " session ": hold " after[1] ", setup " after[2] " (as routed " before[1] ", " before[2] ")" }' \
+          "$query/forecast/${mode}_$corner.txt" "$query/found/${mode}_$corner.txt"
       done
     done
   } >>"$query/list.tcl"

@@ -2,13 +2,15 @@
 # sign-off times it, with its parasitics extracted at that corner. With several corners loaded, a
 # divided clock's latency mixes the corners, so each corner has a session of its own.
 # Environment: CORNER (slow or fast), MODE, ODB, SPEF, FINDINGS (the file written), HOLD_MARGIN,
-# EDITS (an edit list applied in memory first, or empty), FLOW_HOME, PDK_ROOT.
+# SETUP_MARGIN, DONT_USE_CELLS, EDITS (an edit list applied in memory first, or empty), FLOW_HOME,
+# PDK_ROOT.
 set root [file dirname [file dirname [file normalize [info script]]]]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set io $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
 set corner $::env(CORNER)
 set mode $::env(MODE)
 set margin $::env(HOLD_MARGIN)
+set setup_margin $::env(SETUP_MARGIN)
 switch $corner {
   slow { set libs [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $io/sg13g2_io_slow_1p08V_3p0V_125C.lib]
          set sram slow_1p08V_125C }
@@ -34,9 +36,17 @@ est::set_parasitics_src placement
 set block [ord::get_db_block]
 
 # Nets that an edit list changes are estimated from their Steiner trees, the rest keep the SPEF.
+# The nets of a resized cell keep it as well. Their pins stay in place, so the new route can follow
+# the old one, and a Steiner tree misses the detours: on chip_eco1 it gave net8508 97 fF of wire
+# where extraction found 171.
 source $root/flow/eco_edits.tcl
 proc estimate_changed {} {
-  foreach name [dict keys $eco::changed] {
+  dict for {name change} $eco::changed {
+    # Resizes and diodes leave a net's wires as extracted. The estimator also crashes on a net when
+    # no buffer has been inserted in the session, as in a list of diodes alone.
+    if { $change != "edit" } {
+      continue
+    }
     set net [get_nets -quiet $name]
     if { $net != "" } {
       est::estimate_parasitic_net $net
@@ -75,6 +85,186 @@ set worst_hold [sta::format_time [sta::worst_slack_cmd min] 4]
 set worst_setup [sta::format_time [sta::worst_slack_cmd max] 4]
 puts $findings "worst\t$worst_hold\t$worst_setup"
 puts "eco_find: $mode $corner, worst hold $worst_hold ns, worst setup $worst_setup ns"
+
+# Masters that a cell can take for setup: the larger ones of its footprint in the liberty, outside
+# the flow's dont-use list. A register keeps its master, since another one would change the load on
+# its clock tree leaf.
+set footprints {}
+set file [open [lindex $libs 0]]
+foreach line [split [read $file] \n] {
+  if { [regexp {^\s*cell\s*\(\s*"?([^")\s]+)} $line -> cell] } {
+    continue
+  }
+  if { [regexp {^\s*cell_footprint\s*:\s*"([^"]+)"} $line -> footprint] } {
+    dict set footprints $cell $footprint
+  }
+}
+close $file
+if { [dict size $footprints] == 0 } {
+  error "eco_find: no cell footprint in [lindex $libs 0]"
+}
+set registers {}
+foreach cell [all_registers -cells] {
+  dict set registers [get_full_name $cell] 1
+}
+
+proc dont_use { name } {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if { [string match $pattern $name] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc larger_masters { name } {
+  global footprints larger
+  if { [info exists larger($name)] } {
+    return $larger($name)
+  }
+  set masters {}
+  if { [dict exists $footprints $name] } {
+    set area [get_property [get_lib_cells */$name] area]
+    dict for {other footprint} $footprints {
+      if { $footprint != [dict get $footprints $name] || [[ord::get_db] findMaster $other] == "NULL"
+           || [dont_use $other] } {
+        continue
+      }
+      set other_area [get_property [get_lib_cells */$other] area]
+      if { $other_area > $area } {
+        lappend masters [list $other $other_area]
+      }
+    }
+  }
+  set larger($name) [lmap item [lsort -real -index 1 $masters] { lindex $item 0 }]
+  return $larger($name)
+}
+
+# free, or why the cell keeps its master
+proc cell_state { cell } {
+  global registers
+  set name [get_full_name $cell]
+  set inst [eco::find_inst $name]
+  set master [$inst getMaster]
+  if { [$inst isDoNotTouch] } {
+    return dont_touch
+  } elseif { [$master isPad] } {
+    return pad
+  } elseif { [$master isBlock] } {
+    return macro
+  } elseif { [string match spare_* $name] } {
+    return spare
+  } elseif { [dict exists $registers $name] } {
+    return register
+  }
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set net [[eco::find_iterm [get_full_name $pin]] getNet]
+    if { [sta::is_clock $pin] || ($net != "NULL" && [$net getSigType] == "CLOCK") } {
+      return clock
+    }
+  }
+  return free
+}
+
+# the worst slack of the paths through a cell's outputs, 1e30 where none is timed
+proc slack_through { cell kind } {
+  set worst 1e30
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set slack [get_property $pin $kind]
+    if { [string is double -strict $slack] && $slack < $worst } {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc endpoint_slack { pin } {
+  return [get_property [lindex [find_timing_paths -path_delay max -to $pin] 0] slack]
+}
+
+# Setup endpoints under the margin at the slow corner, with the cells that each one's worst path
+# passes through, one line a cell:
+#   setup_path ENDPOINT SLACK INSTANCE MASTER LOAD SLEW DELAY STATE
+# LOAD is the capacitance on the cell's output (pF), SLEW the larger of its rise and fall slews there,
+# DELAY the cell's arc on the path (ns), STATE free or the reason why the cell keeps its master. Each
+# larger master of a free cell is put in its place alone, and the endpoint's setup slack and the
+# worst hold slack through the cell are read with it:
+#   setup_option ENDPOINT INSTANCE MASTER SETUP HOLD
+if { $corner == "slow" } {
+  set worst_paths {}
+  foreach path [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 100000 \
+                  -endpoint_path_count 1] {
+    set name [get_full_name [get_property $path endpoint]]
+    if { ![dict exists $worst_paths $name]
+         || [get_property $path slack] < [get_property [dict get $worst_paths $name] slack] } {
+      dict set worst_paths $name $path
+    }
+  }
+
+  # every path is read before a master changes, since that frees the timer's paths
+  set endpoints {}
+  dict for {name path} $worst_paths {
+    set slack [get_property $path slack]
+    set cells {}
+    set from {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if { [get_property $pin is_port] } {
+        set from {}
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set inst_name [get_full_name $cell]
+      if { $from != {} && [lindex $from 0] == $inst_name && [get_property $pin direction] == "output" } {
+        set inst [eco::find_inst $inst_name]
+        set load [sta::format_capacitance [[get_nets -of_objects $pin] capacitance [sta::cmd_scene] max] 4]
+        set delay [format %.4f [expr {$arrival - [lindex $from 1]}]]
+        set state [cell_state $cell]
+        puts $findings "setup_path\t$name\t$slack\t$inst_name\t[[$inst getMaster] getName]\t$load\t[get_property $pin slew_max]\t$delay\t$state"
+        if { $state == "free" } {
+          lappend cells $cell
+        }
+      }
+      set from [list $inst_name $arrival]
+    }
+    lappend endpoints $name [get_property $path endpoint] $slack $cells
+  }
+
+  set options 0
+  foreach {name endpoint slack cells} $endpoints {
+    foreach cell $cells {
+      set inst_name [get_full_name $cell]
+      set inst [eco::find_inst $inst_name]
+      set master [$inst getMaster]
+      foreach other [larger_masters [$master getName]] {
+        if { ![$inst swapMaster [[ord::get_db] findMaster $other]] } {
+          error "eco_find: $inst_name cannot take $other"
+        }
+        puts $findings "setup_option\t$name\t$inst_name\t$other\t[endpoint_slack $endpoint]\t[slack_through $cell slack_min]"
+        incr options
+        $inst swapMaster $master
+      }
+    }
+    if { abs([endpoint_slack $endpoint] - $slack) > 1e-4 } {
+      error "eco_find: the slack at $name did not return to $slack once its cells had their masters back"
+    }
+  }
+  puts "eco_find: $mode $corner, [dict size $worst_paths] setup endpoints below $setup_margin ns, $options resize options timed"
+}
+
+# Worst hold slack at the fast corner through every cell that could take a larger master:
+#   hold_through INSTANCE SLACK
+if { $corner == "fast" } {
+  set count 0
+  foreach cell [get_cells *] {
+    if { [llength [larger_masters [get_property $cell ref_name]]] > 0 && [cell_state $cell] == "free" } {
+      puts $findings "hold_through\t[get_full_name $cell]\t[slack_through $cell slack_min]"
+      incr count
+    }
+  }
+  puts "eco_find: $mode $corner, hold slack through $count cells that could be resized"
+}
 
 # setup slack at the slow corner of every pin where a delay might go
 if { $corner == "slow" } {

@@ -1,8 +1,9 @@
 # The edit list of an ECO round from the findings of flow/eco_find.tcl, one file a session:
 #   tclsh flow/eco_list.tcl FOUND [CHECKED] >LIST
 # FOUND holds the sessions on the database as routed; CHECKED, if given, the sessions with the list
-# made from FOUND applied, whose hold misses add to the delay that a pin needs. Environment:
-# HOLD_MARGIN, SETUP_MARGIN, SOURCE (the database, named in the list's first line).
+# made from FOUND applied, whose hold misses add to the delay that a pin needs and whose setup
+# endpoints still under the margin get further resizes. Environment: HOLD_MARGIN, SETUP_MARGIN, SOURCE
+# (the database, named in the list's first line).
 set hold_margin $::env(HOLD_MARGIN)
 set setup_margin $::env(SETUP_MARGIN)
 lassign $argv found checked
@@ -47,9 +48,162 @@ proc read_hold { sessions holdVar netsVar startsVar setupVar missesVar } {
           dict set setup $pin $mode $slack
         }
         setup - hold_port {
-          lappend misses "[lindex $fields 0] [lindex $fields 1] [lindex $fields 2] ns, $mode $corner"
+          lappend misses [list {*}[lrange $fields 0 2] $mode $corner]
         }
       }
+    }
+  }
+}
+
+# setup: mode and endpoint -> slack and the cells of the worst path, with the endpoint's slack for
+# each larger master of a cell; cell -> worst hold slack through it at the fast corner
+proc read_setup { sessions } {
+  set paths {}
+  set options {}
+  set holds {}
+  foreach session $sessions {
+    lassign $session mode corner lines
+    foreach line $lines {
+      set fields [split $line \t]
+      set kind [lindex $fields 0]
+      switch $kind {
+        setup_path {
+          check_fields $line $mode $corner 9 {2 5 6 7}
+          lassign $fields - endpoint slack cell master load slew delay state
+          if { $state ni {free dont_touch clock pad macro spare register} } {
+            error "eco_list: no cell state $state in $mode $corner: $line"
+          }
+          set key [list $mode $endpoint]
+          set cells {}
+          if { [dict exists $paths $key] } {
+            set cells [dict get $paths $key cells]
+          }
+          dict set paths $key slack $slack
+          dict set paths $key cells [linsert $cells end [list $cell $master $load $delay $state]]
+        }
+        setup_option {
+          check_fields $line $mode $corner 6 {4 5}
+          lassign $fields - endpoint cell master slack hold
+          set key [list $mode $endpoint]
+          if { ![dict exists $paths $key] || $cell ni [lmap item [dict get $paths $key cells] { lindex $item 0 }] } {
+            error "eco_list: $cell in $mode $corner is on no setup path to $endpoint"
+          }
+          set known {}
+          if { [dict exists $options $key $cell] } {
+            set known [dict get $options $key $cell]
+          }
+          dict set options $key $cell [linsert $known end [list $master $slack $hold]]
+        }
+        hold_through {
+          check_fields $line $mode $corner 3 {2}
+          lassign $fields - cell slack
+          if { ![dict exists $holds $cell] || $slack < [dict get $holds $cell] } {
+            dict set holds $cell $slack
+          }
+        }
+      }
+    }
+  }
+  return [list $paths $options $holds]
+}
+
+proc check_fields { line mode corner count numbers } {
+  set fields [split $line \t]
+  if { [llength $fields] != $count } {
+    error "eco_list: [lindex $fields 0] line in $mode $corner has [llength $fields] fields, not $count: $line"
+  }
+  foreach index $numbers {
+    if { ![string is double -strict [lindex $fields $index]] } {
+      error "eco_list: field [expr {$index + 1}] of [lindex $fields 0] in $mode $corner is no number: $line"
+    }
+  }
+}
+
+# Resizes for the endpoints under the margin, the worst first. Each counts with the gain that the
+# session timed for it alone at that endpoint, and the gains of the cells on one path are added.
+# Resizes already chosen count first; then the cell with the largest gain takes the smallest master
+# that covers what is left, or else its best one, until the need is covered. A resize is left out
+# where its gain would take the hold slack through the cell under the margin at the fast corner, or
+# did so at the slow corner in the session that timed it. A resize speeds a cell less at the fast
+# corner than at the slow one, so the slow corner's gain stands for the hold it takes there.
+# gains under 10 ps are not worth a cell
+set least_gain 0.01
+proc choose_resizes { paths options holds resizesVar reportVar } {
+  upvar $resizesVar resizes $reportVar report
+  global setup_margin hold_margin least_gain
+  set order [lsort -real -index 1 [lmap {key path} $paths { list $key [dict get $path slack] }]]
+  foreach item $order {
+    lassign $item key slack
+    lassign $key mode endpoint
+    set need [expr {$setup_margin - $slack}]
+    set credit 0
+    set candidates {}
+    set cells [dict get $paths $key cells]
+    foreach cell_figures $cells {
+      lassign $cell_figures cell master load delay state
+      if { $state != "free" || ![dict exists $options $key $cell] } {
+        continue
+      }
+      if { ![dict exists $holds $cell] } {
+        error "eco_list: no hold slack at the fast corner through $cell"
+      }
+      set usable {}
+      foreach option [dict get $options $key $cell] {
+        lassign $option other with hold
+        set gain [expr {$with - $slack}]
+        if { [dict exists $resizes $cell] && [lindex [dict get $resizes $cell] 0] == $other } {
+          set credit [expr {$credit + $gain}]
+          set usable {}
+          break
+        }
+        if { $gain >= $least_gain && $hold >= $hold_margin && [dict get $holds $cell] - $gain >= $hold_margin } {
+          lappend usable [list $other $gain]
+        }
+      }
+      if { [llength $usable] > 0 } {
+        set best [lindex [lsort -real -decreasing -index 1 $usable] 0 1]
+        lappend candidates [list $cell $master $load $delay $usable $best]
+      }
+    }
+    set total $credit
+    set added {}
+    foreach candidate [lsort -real -decreasing -index 5 $candidates] {
+      if { $total >= $need } {
+        break
+      }
+      lassign $candidate cell master load delay usable best
+      set pick {}
+      foreach option $usable {
+        if { $total + [lindex $option 1] >= $need } {
+          set pick $option
+          break
+        }
+      }
+      if { $pick == {} } {
+        set pick [lindex [lsort -real -decreasing -index 1 $usable] 0]
+      }
+      lassign $pick other gain
+      set original $master
+      if { [dict exists $resizes $cell] } {
+        set original [lindex [dict get $resizes $cell] 1]
+      }
+      dict set resizes $cell [list $other $original $load $delay]
+      set total [expr {$total + $gain}]
+      lappend added [format "%s %s to %s, %.3f ns" $cell $master $other $gain]
+    }
+    set text [format "%s in %s: %.3f ns, %.3f short" $endpoint $mode $slack $need]
+    if { $credit > 0 } {
+      append text [format "; %.3f ns from resizes above" $credit]
+    }
+    if { [llength $added] > 0 } {
+      append text "; [join $added {; }]"
+    }
+    if { $total >= $need } {
+      lappend report [list covered $mode $endpoint $text]
+    } elseif { $total == 0 } {
+      lappend report [list short $mode $endpoint "$text; no cell on the path can take a larger master"]
+    } else {
+      lappend report [list short $mode $endpoint [format "%s; %.3f ns by estimate" $text $total]]
     }
   }
 }
@@ -96,11 +250,12 @@ dict for {pin corners} $hold {
 }
 set checked_misses {}
 if { $checked != "" } {
+  set checked_sessions [read_findings $checked]
   set again {}
   set again_nets {}
   set again_starts {}
   set again_setup {}
-  read_hold [read_findings $checked] again again_nets again_starts again_setup checked_misses
+  read_hold $checked_sessions again again_nets again_starts again_setup checked_misses
   dict for {pin corners} $again {
     dict for {corner slack} $corners {
       set more [expr {$hold_margin - $slack}]
@@ -118,6 +273,15 @@ if { $checked != "" } {
       }
     }
   }
+}
+
+# resizes for setup, from the sessions as routed and then from those with the list applied
+set resizes {}
+set setup_report {}
+choose_resizes {*}[read_setup $sessions] resizes setup_report
+set checked_report {}
+if { $checked != "" } {
+  choose_resizes {*}[read_setup $checked_sessions] resizes checked_report
 }
 
 # delay cells and chains of them, the shortest first
@@ -241,8 +405,38 @@ foreach antenna $antennas {
   incr edits
 }
 
+# setup
+set covered {}
+if { [llength $setup_report] + [llength $checked_report] > 0 } {
+  puts "\n# setup, endpoints under the margin and the resizes chosen for them, with their gains by estimate"
+}
+foreach {entries label} [list $setup_report "" $checked_report "with the first list: "] {
+  foreach entry $entries {
+    lassign $entry state mode endpoint text
+    dict set covered [list $mode $endpoint] $state
+    if { $state == "covered" } {
+      puts "# $label$text"
+    } else {
+      puts "# not repaired: $label$text"
+    }
+  }
+}
+dict for {cell figures} $resizes {
+  lassign $figures master original load delay
+  puts "# $cell, $original driving $load pF in $delay ns"
+  puts "eco::resize [list $cell] $master"
+  incr edits
+}
+
 # misses that no edit answers
-foreach miss [lsort -unique [concat $misses $checked_misses]] {
-  puts "# open: $miss"
+set open {}
+foreach miss [concat $misses $checked_misses] {
+  lassign $miss kind pin slack mode corner
+  if { $kind != "setup" || ![dict exists $covered [list $mode $pin]] || [dict get $covered [list $mode $pin]] != "covered" } {
+    lappend open "# open: $kind $pin $slack ns, $mode $corner"
+  }
+}
+foreach line [lsort -unique $open] {
+  puts $line
 }
 puts "\n# $edits edits"
