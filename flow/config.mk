@@ -62,6 +62,8 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
+# the macros' halo for flow/spares.tcl, since ORFS clears MACRO_PLACE_HALO after the floorplan
+export SPARE_MACRO_HALO = $(MACRO_PLACE_HALO)
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/detail_place.tcl
 
 # clock tree, routing and finishing

@@ -21,29 +21,36 @@ set ::spare_cells {
   flop_1 sg13g2_dfrbpq_1 {D 1 CLK 1 RESET_B 1}
 }
 
-# Every macro has a hard placement blockage for its halo. A hard blockage over no macro is a
-# back strip.
+# Every macro is kept out with its halo, which flow/floorplan.tcl draws as four hard blockages
+# around it. A hard blockage inside a macro's halo box is one of those; any other is a back strip.
+lassign $::env(SPARE_MACRO_HALO) halo_x halo_y
+set halo_x [expr {int(round($halo_x * $dbu))}]
+set halo_y [expr {int(round($halo_y * $dbu))}]
 set ::spare_halos {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set box [$inst getBBox]
+    lappend ::spare_halos [list [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
+      [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
+  }
+}
+if { [llength $::spare_halos] == 0 } {
+  error "spares: no macro in the design"
+}
 set ::spare_strips {}
 foreach blockage [$block getBlockages] {
   if { [$blockage isSoft] } {
     continue
   }
   set box [$blockage getBBox]
-  set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  set over_macro 0
-  foreach inst [$block getInsts] {
-    if { [[$inst getMaster] getType] == "BLOCK" } {
-      set macro [$inst getBBox]
-      if { [$macro xMin] >= [$box xMin] && [$macro xMax] <= [$box xMax] &&
-           [$macro yMin] >= [$box yMin] && [$macro yMax] <= [$box yMax] } {
-        set over_macro 1
-      }
+  set in_halo 0
+  foreach rect $::spare_halos {
+    lassign $rect x0 y0 x1 y1
+    if { [$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1 } {
+      set in_halo 1
     }
   }
-  if { $over_macro } {
-    lappend ::spare_halos $rect
-  } else {
+  if { !$in_halo } {
     lappend ::spare_strips $blockage
   }
 }

@@ -42,6 +42,7 @@ step "signoff early on the placed database" \
   signoff_verdict build/ci/signoff_early.log --early "$results/3_place.odb" --out build/ci/signoff_early
 step "floorplan targets" make check-floorplan
 step "scan chains" make check-scan
+step "spare cells on the placed database" env ODB="$results/3_place.odb" openroad -no_init -no_splash -exit scripts/check_spares.tcl
 
 echo
 for name in "${failures[@]}"; do
