@@ -220,11 +220,41 @@ Area is standard cells without fill, in um2.
      - ``7 passed, 0 failed`` in 30 minutes, empty ``HOME``
    * - ``chip``, whole ``make signoff`` from an empty build folder
      - 3045394
-     - first detailed route and its first antenna round, under way
-     - 
-     - 
-     - 
+     - ECO round 1 (``chip_eco1``), stopped there: the scan heads' hold
+     - +0.090 slow (ECO query, before the ECO)
      - 0
-     - first route: no violation at iteration 41 of 64; antennas 52 nets
+     - -0.534 shift and capture, slow (scan heads)
+     - 0
+     - no routing violation after each route; antennas 52, 5, 3, 2, then 0 after the ECO
+     - 667,015
+     - whole_chip
+   * - ``chip_eco1`` pilot sign-off
+     - 3045394
+     - GDS and a whole sign-off run
+     - +0.108
+     - 0
+     - -0.181 shift and capture, slow (6 scan heads)
+     - 0
+     - DRC pass; LVS pass; antennas pass; spare cells 269.5 um (fail)
+     - 667,015
+     - whole_chip
+   * - CI from a clean clone
+     - 3d8dbde
+     - detailed placement and checks
      - 
-     - not yet written
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``7 passed, 0 failed`` in 24 minutes, empty ``HOME``
+   * - ``chip``, whole ``make signoff`` from an empty build folder
+     - 1ff3277
+     - under way
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - whole_chip

@@ -151,8 +151,87 @@ delay the heads. That needs a new whole run, from synthesis, since the
 constraints are an input of every stage.
 
 The run of commit 3045394 therefore cannot pass the sign-off. It was stopped
-after the second round's query, and ``chip_eco1`` went through the GDS and a
+when its first ECO round ended, and ``chip_eco1`` went through the GDS and a
 whole sign-off run of its own as a pilot (below).
+
+ECO round 1
+-----------
+
+The round put the nine delay cells and three diodes of its list in, rerouted
+614 nets (no violation after iteration 21), found 3 antenna nets on the
+rerouted wires, added 3 diodes and routed again: no antenna violation left,
+no routing violation after iteration 11.
+
+Pilot sign-off of chip_eco1
+---------------------------
+
+``signoff run signoff/pteropod_fes.toml -D
+results=build/flow/results/ihp-sg13g2/pteropod_fes/chip_eco1`` with its own
+output folder, 6 jobs, on ``make FLOW_VARIANT=chip_eco1 gds`` in the clone of
+3045394 (no ``../shared/lock`` there, so ``lock`` reads N/A):
+
+.. code-block:: text
+
+   PASS  design, size, structure, bench, equiv, crossings, coverage, placement,
+         parasitics, antenna, electrical, corners, exceptions, constrained,
+         clocks, sdc, lvs, routing, grid, power, ir, macros, gatesim, rtl, mutants
+   FAIL  slack        82 of 84 items passed
+         fail hold/shift/slow_1p08V_125C: -0.18105 ns (at least 0), adc_data_a[0] to u_calibration.u_correction_table.read_data[1]$_DFF_PN0_/SCD; 6 of 11458 endpoints miss, by 0.6185 ns in all
+         fail hold/capture/slow_1p08V_125C: -0.18105 ns (at least 0), same
+   PASS  drc          3 of 3 items passed, 5688 s
+   FAIL  record       17 of 22 items passed
+         (the recorded figures are base_eco's; the pilot ran without --record)
+
+Every class that the planned tree and the antenna rounds were to close
+passes on the routed chip: the clock checks, antennas, slew and
+capacitance, DRC with density and antennas, LVS, routing, IR drop (0.88% on
+VDD at 104.0 mW); setup passes in every mode with +0.108 ns
+at the slow corner (bank 0's collar ``bist_fail``). The one miss is the scan
+heads' hold, as the query forecast (-0.181 ns). The project's own checks on
+the same database:
+
+.. code-block:: text
+
+   check_spares: FAIL 64 complete clusters (0 incomplete), farthest core point 269.5 um from a cluster near (820, 2233) um, limit 200 um
+   check_decap: PASS 0 gaps of 4 sites or more without decap (largest free gap 3 sites); 93984 decap cells, 1155189 um2
+   check_utilization: PASS starting utilization 51.9% (limit 52%): cells 463797 um2, macros 1352287 um2, core 1869.1 x 1871.1 um
+   check_scan: 8 chains of 614 613 613 613 613 613 613 613 registers, every register on a chain
+   SCAN SHIFT PASS
+   BIST power (the steps of scripts/power_bist.sh on chip_eco1): PASS power, PASS ir; 71.7 mW against the workload's 104.0 mW, IR drop 0.77%
+
+Spare cells
+-----------
+
+The spare-cell distance fails on the 52% outline. ``flow/spares.tcl`` found
+the macros' halos as hard blockages that hold a macro, and the floorplan now
+draws each halo as four strips (MPL-0065), so every strip was taken for a
+back strip and no bank was kept out: grid points on a bank stayed there,
+and the legalizer moved their clusters off the banks, leaving 64 clusters and
+a hole of 269.5 um over the north banks. The script now takes each macro's
+box with its halo (``SPARE_MACRO_HALO``, since ORFS clears
+``MACRO_PLACE_HALO`` after the floorplan) and calls a hard blockage inside it
+a halo strip. A placement with the fix (commit 1ff3277) has 73 clusters and
+186.4 um at most:
+
+.. code-block:: text
+
+   spares: 73 clusters, farthest core point 174.8 um from one
+   check_spares: PASS 73 complete clusters (0 incomplete), farthest core point 186.4 um from a cluster near (2225, 1558) um, limit 200 um
+
+CI now runs the check on its placed database, and it fails there on the
+placement of 3045394 (267.5 um).
+
+Next whole run
+--------------
+
+The constraints of ff56797 and the spare cells of 1ff3277 change synthesis
+and placement, so the next whole run starts from an empty build folder:
+``make signoff SIGNOFF_ARGS="--record -j 8"`` in a clean clone of 1ff3277, 8
+threads, started while the pilot's DRC ran. On a first try of
+ff56797 (stopped for the spare cells) the tree stage's slow-corner hold
+session left -0.46 ns at its estimate, against -0.86 ns with the 8 ns
+crossing bound, and the first detailed route ended with 37 antenna nets
+against 52.
 
 Estimate against sign-off
 -------------------------
