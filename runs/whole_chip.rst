@@ -231,7 +231,11 @@ threads, started while the pilot's DRC ran. On a first try of
 ff56797 (stopped for the spare cells) the tree stage's slow-corner hold
 session left -0.46 ns at its estimate, against -0.86 ns with the 8 ns
 crossing bound, and the first detailed route ended with 37 antenna nets
-against 52.
+against 52. In the run of 1ff3277 the same session added 24 delay cells
+(1,949 in all, 96 at scan heads) and left -0.565 ns at its estimate, all of
+it at one head, ``u_lane_b.taps[2]`` (RSZ-0064 after 30 iterations, with
+buffers added elsewhere). Why the repair stopped there was not read; the ECO
+query, which times the sign-off modes, takes what remains.
 
 Estimate against sign-off
 -------------------------
