@@ -234,8 +234,17 @@ crossing bound, and the first detailed route ended with 37 antenna nets
 against 52. In the run of 1ff3277 the same session added 24 delay cells
 (1,949 in all, 96 at scan heads) and left -0.565 ns at its estimate, all of
 it at one head, ``u_lane_b.taps[2]`` (RSZ-0064 after 30 iterations, with
-buffers added elsewhere). Why the repair stopped there was not read; the ECO
-query, which times the sign-off modes, takes what remains.
+buffers added elsewhere). The cause, read on the tree stage's database with
+the flow's constraints at the slow corner (``report_checks`` to the head and
+to its neighbour): the fast session's delay cell ``hold13222``
+(``sg13g2_dlygate4sd3_1``, 0.97 ns) drives both the head's scan data pin and
+``u_adc_capture.a_q[2]/D``, the capture register of the same pad. The head
+has 3.458 ns of setup room, but the capture register has 0.782 ns on
+``adc_clk`` (its input window). More delay on the shared net would take that
+register under the 0.2 ns setup margin, and the repair did not give the head
+a delay of its own. The ECO query's ``eco::delay_pins`` puts its delay cells
+in front of the head's pin alone, so the ECO round takes the -0.565 ns
+without touching the capture register.
 
 Estimate against sign-off
 -------------------------
