@@ -242,9 +242,11 @@ to its neighbour): the fast session's delay cell ``hold13222``
 has 3.458 ns of setup room, but the capture register has 0.782 ns on
 ``adc_clk`` (its input window). More delay on the shared net would take that
 register under the 0.2 ns setup margin, and the repair did not give the head
-a delay of its own. The ECO query's ``eco::delay_pins`` puts its delay cells
-in front of the head's pin alone, so the ECO round takes the -0.565 ns
-without touching the capture register.
+a delay of its own. The global-route stage's own hold step
+(``flow/global_route.tcl``) puts a delay cell in front of each pin under the
+margin alone, while the pin's setup slack is 1 ns or more: in this run it
+added 120 (110, 9 and 1 endpoints in three rounds), the head among them, and
+left the capture registers' pins (0.76 to 0.89 ns of setup) to the ECO.
 
 Estimate against sign-off
 -------------------------
