@@ -59,5 +59,7 @@ if { [llength $scan_data_pins] > 0 } {
   # The chain heads take adc_data_a[7:0] on their scan data pins, which scan_enable selects in the
   # shift mode only, so in the modes that source this file these inputs cross to clk nowhere. Their
   # bound counts to the heads' own clock, which leaves room for the hold delay that shift needs there.
-  set_max_delay 8.0 -from [get_ports {adc_data_a[*]}] -to $scan_data_pins
+  # It is set from adc_clk, the clock of the ports' input delay, and not from the ports: a bound from
+  # a port makes that port an asynchronous input, and adc_data_a is synchronous to adc_clk.
+  set_max_delay 8.0 -from [get_clocks adc_clk] -to $scan_data_pins
 }

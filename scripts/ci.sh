@@ -40,6 +40,9 @@ step "four-state simulation" scripts/four_state_sim.sh
 step "flow through placement" make place NUM_CORES="${NUM_CORES:-8}"
 step "signoff early on the placed database" \
   signoff_verdict build/ci/signoff_early.log --early "$results/3_place.odb" --out build/ci/signoff_early
+step "signoff crossings on the placed database" \
+  signoff_verdict build/ci/signoff_crossings.log --only crossings -D results="$results" -D database=3_place \
+  --out build/ci/signoff_crossings
 step "floorplan targets" make check-floorplan
 step "scan chains" make check-scan
 step "spare cells on the placed database" env ODB="$results/3_place.odb" openroad -no_init -no_splash -exit scripts/check_spares.tcl

@@ -5,13 +5,15 @@ design = "design.json"
 patience = 4
 
 # the ECO variant of the flow's results (ORFS, WORK_HOME = build/flow; flow/eco.mk); the GDS is the
-# sealed and filled one
+# sealed and filled one. CI runs the crossings check on the placed database of the plain variant
+# (-D results=... -D database=3_place).
 [vars]
 results = "build/flow/results/ihp-sg13g2/pteropod_fes/chip_eco"
+database = "6_final"
 
 [files]
 synth = "$results/1_2_yosys.v"
-odb = "$results/6_final.odb"
+odb = "$results/$database.odb"
 gds = "$results/pteropod_fes.gds"
 
 # the kit's corners, with the pad ring's Liberty at the same core supply

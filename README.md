@@ -130,8 +130,9 @@ make ci
 
 runs the reference model's self-test, `signoff run signoff/pteropod_fes.toml
 --only lock,design,bench,coverage,mutants`, the four-state simulation, the
-flow through placement on 8 threads, `signoff run --early` on the placed
-database, and the floorplan, scan and spare-cell checks, and ends with a line
+flow through placement on 8 threads, `signoff run --early` and the
+crossings check on the placed database, and the floorplan, scan and
+spare-cell checks, and ends with a line
 counting the steps that passed and failed. CI calls it from `.ci/run`. From a clean clone
 of commit 1ff3277 with an empty `HOME` (4 threads) it gave `8 passed, 0
 failed` in 21 minutes. The commits after it change records, documents and the
