@@ -86,3 +86,5 @@ foreach inst [$block getInsts] {
 }
 utl::metric_int "antenna_diodes_count" $diodes
 puts "antenna: $round repair rounds, $diodes diodes in the design"
+source [file join [file dirname [file normalize [info script]]] route_markers.tcl]
+route_markers_none $::env(REPORTS_DIR)/5_route_drc.rpt antenna

@@ -4,6 +4,8 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_INPUT_ODB)
 set block [ord::get_db_block]
 set ::eco_edits [file join [file dirname [file normalize [info script]]] eco_edits.tcl]
+source [file join [file dirname [file normalize [info script]]] route_markers.tcl]
+file delete -force $::env(REPORTS_DIR)/6_eco_drc.rpt
 
 # constraints, wire estimates and routing layers of the flow
 set ::clock_tree_built 1
@@ -219,6 +221,7 @@ while { [check_antennas] && $round < $::env(ECO_ANTENNA_ROUNDS) } {
 set antennas [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
 utl::metric_integer "eco__antenna__violating__nets" $antennas
 puts "eco: $round antenna rounds, $antennas nets left over the antenna ratio"
+route_markers_none $::env(REPORTS_DIR)/6_eco_drc.rpt eco
 if { ![design_is_routed] } {
   error "eco: the design has unrouted nets"
 }

@@ -1,0 +1,15 @@
+# The markers that the last detailed route wrote to its report (-output_drc): a route that leaves any
+# stops its stage here, instead of at sign-off's routing and DRC checks. The router writes the report
+# at every run, empty when it ends clean, so a missing report is an error as well.
+proc route_markers_none { report stage } {
+  if { ![file exists $report] } {
+    error "$stage: no detailed route report $report"
+  }
+  set file [open $report]
+  set markers [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  if { $markers > 0 } {
+    error "$stage: the last detailed route left $markers violations ($report)"
+  }
+  puts "$stage: the last detailed route left no violations"
+}
