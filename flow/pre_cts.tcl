@@ -65,8 +65,42 @@ set channel_s_y [expr {([lindex $bottoms 2] + [lindex $tops 3]) / 2}]
 set array_bottom [lindex $bottoms 3]
 set middle_y [expr {([lindex $bottoms 1] + [lindex $tops 2]) / 2}]
 
+# table strips
+# Where a table stands above another, the strip between them is walled north and south: the
+# clock's Metal4 and Metal5 do not cross a macro. In the south tree the builder hung the strip's
+# leaves on branch points north of the upper table, whose routes then ran round its east end
+# (1.3 mm where the estimate took 0.45): the strip's 250 registers arrived 0.47 ns later after
+# routing than at the tree, 3.516 ns at the latest, skew 0.605 ns. The strip's sinks get a branch
+# of their own, whose root stands at the strip's open east end.
+set table_boxes {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] == "RM_IHPSG13_1P_64x64_c2_bm_bist" } {
+    lappend table_boxes [$inst getBBox]
+  }
+}
+set ::strips {}
+foreach upper $table_boxes {
+  foreach lower $table_boxes {
+    if { [$lower yMax] < [$upper yMin] && [$lower xMin] < [$upper xMax] && [$lower xMax] > [$upper xMin] } {
+      lappend ::strips [list [$upper xMin] [$lower yMax] [$upper xMax] [$upper yMin]]
+    }
+  }
+}
+proc in_strip { x y } {
+  foreach strip $::strips {
+    lassign $strip x0 y0 x1 y1
+    if { $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1 } {
+      return 1
+    }
+  }
+  return 0
+}
+
 # sinks by region
 set groups {channel_n channel_s south}
+if { [llength $::strips] > 0 } {
+  lappend groups tables
+}
 foreach group $groups {
   set sinks($group) {}
 }
@@ -88,6 +122,8 @@ foreach iterm [$trunk_start getITerms] {
     lappend sinks(channel_n) $iterm
   } elseif { $y >= $array_bottom - [um 20] } {
     lappend sinks(channel_s) $iterm
+  } elseif { [in_strip $x $y] } {
+    lappend sinks(tables) $iterm
   } else {
     lappend sinks(south) $iterm
   }
@@ -133,7 +169,15 @@ lassign [[$clock_pad findITerm p2c] getAvgXY] found pad_x pad_y
 set pad_x [expr {min(max($pad_x, [$core xMin]), [$core xMax])}]
 set mouth_y [expr {$array_bottom - [um 40]}]
 set mouth_net [add_chain $clock_buffer $trunk_start clkbuf_trunk $pad_x [$core yMin] $spine_x $mouth_y]
-foreach iterm [concat $sinks(channel_n) $sinks(channel_s) $sinks(south) $muxes] {
+foreach group $groups {
+  if { [llength $sinks($group)] == 0 } {
+    error "pre_cts: no clk sink in the $group region"
+  }
+  foreach iterm $sinks($group) {
+    $iterm disconnect
+  }
+}
+foreach iterm $muxes {
   $iterm disconnect
 }
 
@@ -150,6 +194,18 @@ set south_y [expr {$south_y / [llength $sinks(south)]}]
 set root_point(channel_n) [list $spine_x $channel_n_y]
 set root_point(channel_s) [list $spine_x $channel_s_y]
 set root_point(south) [list [expr {int($south_x)}] [expr {int($south_y)}]]
+if { [llength $::strips] > 0 } {
+  set strip_east 0
+  set strip_y 0
+  foreach iterm $sinks(tables) {
+    lassign [$iterm getAvgXY] found x y
+    set strip_y [expr {$strip_y + $y}]
+  }
+  foreach strip $::strips {
+    set strip_east [expr {max($strip_east, [lindex $strip 2])}]
+  }
+  set root_point(tables) [list [expr {$strip_east + [um 20]}] [expr {int($strip_y / [llength $sinks(tables)])}]]
+}
 
 set ::clock_roots {}
 set ::clock_nets {}

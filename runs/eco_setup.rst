@@ -127,13 +127,63 @@ stopped with ``eco: no master sg13g2_buf_3``, and one for
 ``sg13g2_IOPadIn`` with ``eco: sg13g2_IOPadIn is a dont-use cell
 (sg13g2_IOPad*)``.
 
+Routed effect of the resizes
+----------------------------
+
+``flow/eco.tcl`` (the ECO round's stage, 4 threads) routed the nine
+resizes alone, without the hold edits, on ``chip_eco1``'s final database
+of the run of commit 3045394, as a round ``chip_eco2`` in a clone of commit
+d6b8571. The legalizer moved one cell by 6.2 um. The round rerouted 614 nets
+(the resized cells' nets and, as every round, the nets on memory pins that
+lie on a gcell edge); the first detailed route ended with 0 violations, then
+two antenna rounds (3 and 2 nets, 17 diodes) left 0 nets over the ratio. The
+stage took 3 h, most of it in the second antenna round's detailed route,
+which ended with one violation:
+
+.. code-block:: text
+
+   violation type: Short
+   	srcs: net:_00033_ net:VSS
+   	bbox = (1749.9800, 1903.1200) - (1750.1800, 1905.1200) on Layer Metal5
+
+The stage went on without a word about it. The route stage and each ECO
+round now stop when their last detailed route leaves a marker
+(``flow/route_markers.tcl``, shown failing on this report and passing on
+an empty one).
+
+``signoff run --only slack,routing -D results=...chip_eco2`` on the round,
+func at the slow corner (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - ``chip_eco1``
+     - Forecast
+     - Routed
+   * - worst setup, any endpoint
+     - 0.108
+     - 0.522
+     - 0.528 (bank 0 ``memory_enable``)
+   * - bank 0 collar ``bist_fail``
+     - 0.108
+     - 0.593
+     - 0.721
+   * - bank 6 collar ``bist_fail``
+     - 0.201
+     - 0.567
+     - 0.555
+
+The routed worst setup is within 0.006 ns of the forecast. Hold stays as
+on ``chip_eco1`` (-0.181 ns at six scan heads in shift and capture at the
+slow corner), since the list held no hold edits. The GDS, DRC and LVS were
+not run on this round.
+
 Not run
 -------
 
-``flow/eco.tcl`` was not run on the list, so the routed effect of a resize
-is unknown: the legalizer may move a wider cell, and the new route of its
-nets may differ from the old one, whose extracted parasitics the forecast
-keeps. The GDS and sign-off were not run. No second round of resizes from
+In the query test above, ``flow/eco.tcl`` was not run; the routed effect
+is the section before. No second round of resizes from
 the sessions with the first list applied, and no resize left out for hold,
 occurred in this test. ``scripts/eco_forecast.tcl`` sets no
 ``DONT_USE_CELLS``, so ``eco::resize`` stops there.
