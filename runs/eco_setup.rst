@@ -176,8 +176,9 @@ func at the slow corner (ns):
 
 The routed worst setup is within 0.006 ns of the forecast. Hold stays as
 on ``chip_eco1`` (-0.181 ns at six scan heads in shift and capture at the
-slow corner), since the list held no hold edits. The GDS, DRC and LVS were
-not run on this round.
+slow corner), since the list held no hold edits. Sign-off's ``routing``
+check failed on the short (``shorts: 1 shorts: VSS to _00033_ on Metal5 at
+1750.080 1904.120 um``). The GDS, DRC and LVS were not run on this round.
 
 Not run
 -------

@@ -250,11 +250,21 @@ Area is standard cells without fill, in um2.
      - ``7 passed, 0 failed`` in 24 minutes, empty ``HOME``
    * - ``chip``, whole ``make signoff`` from an empty build folder
      - 1ff3277
-     - under way
+     - whole sign-off of ``chip_eco``: 28 checks pass, ``crossings`` fails; ``clk`` skew 0.605 ns (fail)
+     - +0.153
+     - 0
+     - +0.042 fast, every mode
+     - 0
+     - DRC pass; LVS pass; antennas pass; spare cells 186.3 um
+     - 674,588
+     - whole_1ff3277
+   * - ``chip_eco2``, nine resizes routed on ``chip_eco1`` of 3045394
+     - d6b8571
+     - ECO round and ``--only slack,routing``
+     - +0.528 func (0.108 before)
+     - 0
+     - -0.181 shift and capture, slow (unchanged)
+     - 0
+     - one Metal5 short after the second antenna round
      - 
-     - 
-     - 
-     - 
-     - 
-     - 
-     - whole_chip
+     - eco_setup
