@@ -268,3 +268,33 @@ Area is standard cells without fill, in um2.
      - one Metal5 short after the second antenna round
      - 
      - eco_setup
+   * - strip branch of the clock tree, trial on the placement of 985419a
+     - 6a16316
+     - tree and global route
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - whole_1ff3277 (``clk`` skew 0.213 ns on global routing's parasitics, 0.574 before)
+   * - CI from a clean clone
+     - 6a16316
+     - detailed placement and checks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``9 passed, 0 failed`` in 24 minutes, empty ``HOME``; crossings on the placed database pass
+   * - ``chip``, whole ``make signoff`` from an empty build folder
+     - 89204a7
+     - under way
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -181,7 +181,7 @@ stage's database:
    :header-rows: 1
 
    * - Tree
-     - All 4,474 registers (ns)
+     - All 4,496 sinks (ns)
      - Skew (ns)
      - The strip's 250 (ns)
    * - run of 1ff3277

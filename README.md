@@ -13,7 +13,7 @@ macros. It is not signed off: the open items are listed under Status.
 ![routed chip](doc/images/routed.png)
 
 The routed chip with its seal ring and fill (`make image-routed
-FLOW_VARIANT=chip_eco1` in a clone of commit 3045394: the first ECO round of
+FLOW_VARIANT=chip_eco` in a clone of commit 1ff3277: the last ECO round of
 the whole run of that commit, on the 2,594 um die of the 52% outline): eight
 512x64 banks in two columns in the north, the three 64x64 tables on the south
 edge, the logic between them, and the pad ring with the core clock pad at the
@@ -22,38 +22,39 @@ east end of the south side. The placed chip is doc/images/placed.png (commit
 
 ## Targets
 
-The figures are from the whole run of commit 3045394 (variant `chip`, its
-first ECO round `chip_eco1` and that round's own sign-off run, as a pilot;
-runs/whole_chip.rst) unless a row names another run. That run was stopped
-after its first ECO round, because its scan heads' hold could not be
-repaired under the constraints of that commit.
+The figures are from the whole `make signoff` of commit 1ff3277 from an
+empty build folder (variant `chip`, its last ECO round `chip_eco`;
+runs/whole_1ff3277.rst) unless a row names another run. That run is not
+signed off: sign-off's `crossings` check and the project's clock-tree check
+failed, and both causes are fixed in later commits whose whole run is under
+way.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Die area | 6,728,836 um2 at most (52% starting utilization) | 2,594 um square, 6,728,836 um2, core 1,869.12 x 1,871.1 um; 51.9% starting utilization, 57.7% final | runs/outline.rst, `make check-floorplan`, `make check-utilization` |
-| Setup, every mode, slow corner | 0 ns or more | `chip_eco1`: +0.108 ns (bank 0's collar `bist_fail`, func and mbist); recovery and removal met in every mode at every corner | sign-off `slack`, runs/whole_chip.rst |
-| Hold, every mode, slow, typical and fast | 0 ns or more | `chip_eco1`: met at the fast and typical corners and in func and mbist; -0.181 ns at the slow corner in shift and capture, at 6 scan chain heads fed from `adc_data_a` (the 8 ns crossing bound of the functional constraints left too little setup room to delay them; commit ff56797 counts that bound to the heads' clock, 2.95 ns of room at the worst head) | sign-off `slack`, runs/whole_chip.rst |
-| Clock insertion delay | 3.5 ns at most | `clk` 2.817 to 3.165 ns over 4,496 sinks, SRAM clock pins included (routed `chip`, extracted, slow corner); sign-off `clocks` passes on `chip_eco1` (38 of 38) | `make check-clock-tree`, runs/whole_chip.rst |
-| Clock skew | 0.6 ns at most | `clk` 0.348 ns, `adc_clk` 0.034, `spi_sck` 0.028, `clk_div2` 0.040 ns (routed `chip`, extracted, slow corner), against 0.824 ns on `base_eco` | runs/whole_chip.rst |
-| Slew and capacitance | Liberty's limits; clock pins 150 ps | `chip_eco1`: pass at every corner (37 of 37 items) | sign-off `electrical` |
-| Static IR drop at the simulated power | 1.6% at most | `chip_eco1`: 0.88% on VDD, 0.65% on VSS, at the feed points of the new outline | sign-off `ir` |
-| Power of the BIST run beside the workload | below the workload's peak (finding R10) | `chip_eco1`: 71.7 mW against 104.0 mW, IR drop 0.77% | `scripts/power_bist.sh` |
+| Die area | 6,728,836 um2 at most (52% starting utilization) | 2,594 um square, 6,728,836 um2, core 1,869.12 x 1,871.1 um; 51.9% starting utilization, 58.0% final | runs/outline.rst, `make check-utilization`, sign-off `goals` |
+| Setup, every mode, slow corner | 0 ns or more | +0.216 ns (func, mbist), +0.153 ns (shift, capture); recovery and removal met in every mode at every corner | sign-off `slack` |
+| Hold, every mode, slow, typical and fast | 0 ns or more | +0.042 ns (fast corner), +0.091 ns (slow, shift and capture) | sign-off `slack` |
+| Clock insertion delay | 3.5 ns at most | `clk` 2.911 to 3.516 ns over 4,496 sinks, SRAM clock pins included (extracted, slow corner): over the limit, at the 250 registers between the two stacked tables. Fixed in commit 6a16316 (a branch of their own); on global routing's parasitics the latest sink moves from 3.682 to 3.314 ns | `make check-clock-tree`, runs/whole_1ff3277.rst |
+| Clock skew | 0.6 ns at most | `clk` 0.605 ns (over the limit, same cause; 0.574 to 0.213 ns on global routing's parasitics with the fix), `adc_clk` 0.143, `spi_sck` 0.022, `clk_div2` 0.029 ns; sign-off `clocks` passes (38 of 38) | `make check-clock-tree`, runs/whole_1ff3277.rst |
+| Slew and capacitance | Liberty's limits; clock pins 150 ps | pass at every corner (37 of 37 items) | sign-off `electrical` |
+| Static IR drop at the simulated power | 1.6% at most | 0.91% (10.9 mV) at 104.5 mW | sign-off `ir`, `power` |
+| Power of the BIST run beside the workload | below the workload's peak (finding R10) | 71.97 mW against 104.5 mW, IR drop 0.78% | `scripts/power_bist.sh` |
 | Frame marker to catheter select | 8 cycles at most | 6 cycles | testbench, all runs |
 | Aperture drain | 16,384 cycles at most | 16,384 cycles | testbench, all runs |
-| Spare-cell distance | 200 um at most | `chip_eco1`: 269.5 um, over the limit (64 clusters: the halo strips of the new floorplan were taken for back strips). Fixed in commit 1ff3277: 186.4 um, 73 clusters on its placement | `make check-spares`, runs/whole_chip.rst |
-| Decap in free gaps of four sites or more | every gap | `chip_eco1`: every gap (largest free gap 3 sites) | `make check-decap` |
-| Global route overflow | none | 0 on every layer | runs/tree_and_hold.rst |
-| DRC with density and antennas, LVS | no marker, no waiver | `chip_eco1`: DRC pass (sign-off counts none of the 889 markers inside the kit's pad cells, where a bond pad meets its I/O cell); LVS pass | sign-off `drc`, `lvs` |
-| Antennas | none | `chip_eco1`: none (52 nets after the first route, 2 after three repair rounds, 0 after the ECO round) | sign-off `antenna`, runs/whole_chip.rst |
-| Memory BIST on all 11 macros | passes on the final netlist | `chip_eco1`: passes, every run from four starts | sign-off `gatesim` |
-| Size | about 31,000 cells, `TAPS` 2 to 6 | `TAPS` 2: 29,243 cells without buffers and ties; 1,901 delay cells after the tree (1,589 at the bank inputs) | sign-off `size`, runs/tree_and_hold.rst |
-| Coverage | 90% of lines and branches | 99.0% and 97.6% (bench of commit 1ff3277, 12 runs) | sign-off `coverage`, in CI |
+| Spare-cell distance | 200 um at most | 186.3 um, 73 clusters | `make check-spares` |
+| Decap in free gaps of four sites or more | every gap | every gap (largest free gap 3 sites) | `make check-decap` |
+| Global route overflow | none | 0 on every layer | runs/whole_1ff3277.rst |
+| DRC with density and antennas, LVS | no marker, no waiver | DRC pass (sign-off counts none of the 889 markers inside the kit's pad cells, where a bond pad meets its I/O cell); LVS pass | sign-off `drc`, `lvs` |
+| Antennas | none | none (41 nets after the first route, 2 after one repair round, 0 after two; 231 diodes) | sign-off `antenna`, runs/whole_1ff3277.rst |
+| Clock-domain crossings | each listed, with its scheme | fail: 12 `adc_data_a` bits read as asynchronous inputs, because of a bound set from the ports. Fixed in commit 985419a (bound from `adc_clk`): 11 of 11 pass on the same database; CI checks it on the placed database | sign-off `crossings` |
+| Memory BIST on all 11 macros | passes on the final netlist | passes, every run from four starts | sign-off `gatesim` |
+| Size | about 31,000 cells, `TAPS` 2 to 6 | `TAPS` 2: 29,243 cells without buffers and ties; 1,949 delay cells after the tree (1,584 at the bank inputs), 120 more at global route, 11 in the ECO | sign-off `size`, runs/whole_1ff3277.rst |
+| Coverage | 90% of lines and branches | 99.0% and 97.6% (12 runs) | sign-off `coverage`, in CI |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | 27 of 30 (90%), 19 of 20 (95%) | sign-off `mutants`, in CI (runs/mutants.rst) |
 
-`base` and `base_eco` are the earlier die of 2,613 um (runs/eco_base.rst,
-runs/signoff_whole_base.rst). `chip` is the 52% outline, the planned clock
-tree and hold by corner. The coverage and mutant figures are from CI on
-commit 1ff3277. The chip has one level, so its flat timing is the sign-off timing.
+The chip has one level, so its flat timing is the sign-off timing. Earlier
+runs (`base`, `base_eco` on the 2,613 um die, and the pilot of 3045394) are
+in runs/index.rst.
 
 ## Status
 
@@ -68,31 +69,34 @@ Closed:
 - reference model and generated test cases, full RTL, the self-checking
   testbench (12 runs, all passing), coverage and mutants met and checked in CI
 - RTL freeze, as of commit 332c3e8 (doc/plan.rst, RTL freeze)
-- constraints for the four modes, `signoff --early` passing on the placed
-  database, and CI through placement with the floorplan, scan and spare-cell
-  checks
-- the 52% outline (runs/outline.rst), the planned clock tree: `clk` skew
-  0.348 ns extracted on the routed chip, every sign-off clock check passing
-  (runs/whole_chip.rst)
-- antennas after the ECO, slew and capacitance, LVS, IR drop, setup in every
-  mode, gate-level BIST, decap and utilization on `chip_eco1`
+- constraints for the four modes, `signoff --early` and the crossings check
+  passing on the placed database, and CI through placement with the
+  floorplan, scan and spare-cell checks
+- the 52% outline (runs/outline.rst); hold repaired at its causes (one
+  corner a session at the tree, a per-pin step at global route, 11 ECO
+  cells); antennas, DRC, LVS, IR drop, setup and hold in every mode, gate
+  level BIST, spare cells, decap and utilization on the run of 1ff3277
 - the flow estimate's error against sign-off measured on the planned tree
   (hold at the fast corner: median -0.004, 1st percentile -0.046 ns; setup:
   median 0.000, 1st percentile -0.021 ns); `HOLD_SLACK_MARGIN` 0.1 and
   `SETUP_SLACK_MARGIN` 0.2 ns kept (runs/whole_chip.rst,
   `scripts/estimate_error.py`)
-- the ECO by query with hold delay cells, diodes and, new, setup repair by
-  resizing (runs/eco_query.rst, runs/eco_setup.rst)
+- the ECO by query with hold delay cells, diodes and setup repair by
+  resizing, the resizes' routed effect included (runs/eco_query.rst,
+  runs/eco_setup.rst: worst setup 0.108 to 0.528 ns against 0.522 forecast)
 - hand-off views, pinout and integration notes with their generators (`make
   views`, `make pinout`, `make integration-figures`)
 
 Open:
 
-- the whole `make signoff` of commit 1ff3277 from an empty build folder, under
-  way: it carries the scan-head bound (commit ff56797) and the spare-cell fix
-  (commit 1ff3277), which the pilot of 3045394 failed. Until it ends, the
-  figures above are the pilot's; signoff/pending is empty for it
-- the routed effect of an ECO resize has not been run (only its forecast)
+- the whole `make signoff` of commit 89204a7 from an empty build folder,
+  under way (8 threads): it carries the crossings fix (985419a), the strip
+  branch of the clock tree (6a16316) and the route-marker stops (32d8776).
+  The figures above are from the run of 1ff3277 until it ends;
+  signoff/pending is empty for it
+- the route stage and ECO rounds now stop when their last detailed route
+  leaves a marker (`flow/route_markers.tcl`); tested on a report, not yet in
+  a whole run
 - integration figures (doc/integration_figures.rst) are still from
   `base_eco`; they are regenerated from the signed-off run
 - release 1.0, the `--release` run and the clean-clone confirmation wait for a
@@ -102,7 +106,9 @@ Weaknesses: software must not set `CTRL.run` during BIST (the run would start
 on zeroed tables, and nothing refuses it); a soft reset during a calibration
 update can leave one element without its update (both stated in
 doc/interface.rst); the ECO list doubles the stated need of a pin that its
-first pass left alone (a comment figure only, the choice is bound by setup).
+first pass left alone (a comment figure only, the choice is bound by setup);
+an ECO round with resizes left a Metal5 short after its second antenna round
+(runs/eco_setup.rst), which the stage now stops on but does not avoid.
 
 ## Documents
 
@@ -134,8 +140,8 @@ flow through placement on 8 threads, `signoff run --early` and the
 crossings check on the placed database, and the floorplan, scan and
 spare-cell checks, and ends with a line
 counting the steps that passed and failed. CI calls it from `.ci/run`. From a clean clone
-of commit 1ff3277 with an empty `HOME` (4 threads) it gave `8 passed, 0
-failed` in 21 minutes. The commits after it change records, documents and the
+of commit 6a16316 with an empty `HOME` (4 threads) it gave `9 passed, 0
+failed` in 24 minutes. The commits after it change records, documents and the
 layout picture only.
 
 ## Build
