@@ -97,8 +97,9 @@ Open:
 - the route stage and ECO rounds now stop when their last detailed route
   leaves a marker (`flow/route_markers.tcl`); tested on a report, not yet in
   a whole run
-- integration figures (doc/integration_figures.rst) are still from
-  `base_eco`; they are regenerated from the signed-off run
+- integration figures (doc/integration_figures.rst) and the pinout
+  (doc/pinout.rst) are generated from the run of 1ff3277 (`chip_eco`); they
+  are regenerated from the signed-off run
 - release 1.0, the `--release` run and the clean-clone confirmation wait for a
   signed-off database
 
