@@ -352,7 +352,11 @@ files. None of the views is committed.
      -
    * - ``pteropod_fes_slow.lib``, ``_typ``, ``_fast``
      - timing model of the ``func`` mode, each written in a session with its
-       corner alone
+       corner alone, and without the board driver of the constraints
+       (``set_driving_cell``), whose delay the model writer would otherwise
+       add into every arc from a port (0.10 to 0.17 ns at the fast corner on
+       the database of the run of 1ff3277): the models' arcs start at the
+       bond pad with an ideal edge
      - each reads back, and the ``clk`` insertion delay falls from slow to
        fast
    * - ``pteropod_fes_pinout.rst``

@@ -1,5 +1,5 @@
 # One corner a session: with several corners loaded, every view gets the slow corner's clock
-# latency. The Liberty model is of the func mode.
+# latency. The Liberty model is of the func mode, without the board's driving cell.
 set root [file dirname [file dirname [file normalize [info script]]]]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
@@ -38,7 +38,21 @@ if { [sta::multi_scene] } {
   error "views: more than one corner loaded"
 }
 read_db $::env(ODB)
+# The model is written without the board driver of the constraints: write_timing_model adds a
+# driving cell's delay into every arc from the port (0.10 to 0.17 ns at the fast corner on the
+# run of 1ff3277), so a user's own input transition would count it twice.
+set ::views_drivers_left_out 0
+rename set_driving_cell views_set_driving_cell
+proc set_driving_cell { args } {
+  incr ::views_drivers_left_out
+}
 read_sdc $root/constraints/func.sdc
+rename set_driving_cell {}
+rename views_set_driving_cell set_driving_cell
+if { $::views_drivers_left_out == 0 } {
+  error "views: func.sdc has no set_driving_cell to leave out; the model's inputs are not as stated"
+}
+puts "views: $::views_drivers_left_out set_driving_cell left out of the model's constraints"
 set_propagated_clock [all_clocks]
 
 # parasitics
