@@ -290,11 +290,11 @@ Area is standard cells without fill, in um2.
      - ``9 passed, 0 failed`` in 24 minutes, empty ``HOME``; crossings on the placed database pass
    * - ``chip``, whole ``make signoff`` from an empty build folder
      - 89204a7
-     - under way: placement byte for byte that of 1ff3277; tree branches and 42 global-route delay cells as in the trial of 6a16316; in its first detailed route
+     - whole sign-off of ``chip_eco``: ``SIGNOFF PASS``, 29 checks; ``clk`` skew 0.263 ns routed; its csv and report lost with the machine
+     - +0.136 (ECO query)
      - 
+     - +0.044 fast (ECO query)
+     - 0
+     - DRC pass; LVS pass; antennas pass
      - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     - whole_89204a7
