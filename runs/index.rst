@@ -298,3 +298,23 @@ Area is standard cells without fill, in um2.
      - DRC pass; LVS pass; antennas pass
      - 
      - whole_89204a7
+   * - CI from a clean clone
+     - ae082bb
+     - detailed placement and checks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``9 passed, 0 failed`` in 10 minutes on 4 threads, empty ``HOME``
+   * - ``chip``, whole ``make signoff`` from an empty build folder
+     - ae082bb
+     - whole sign-off of ``chip_eco``: ``SIGNOFF PASS``, 29 checks, and every project step; ``clk`` skew 0.263 ns, insertion 3.164 ns at most
+     - +0.136
+     - 0
+     - +0.044 fast, shift and capture
+     - 0
+     - DRC pass; LVS pass; antennas pass; spare cells 186.3 um
+     - 673,830
+     - whole_ae082bb

@@ -16,8 +16,8 @@ recorded. The run's project steps after the sign-off command (clock-tree,
 spare-cell, decap and utilization checks, four-state and scan simulation)
 had not been read when the machine was replaced, except the BIST power
 run's sign-off check (5 of 5). The signed-off record is therefore the
-whole run of the next commit (runs/index.rst), which repeats this one from
-an empty build folder.
+whole run of commit ae082bb (runs/whole_ae082bb.rst), which repeated this
+one from an empty build folder with the same figures at every stage.
 
 Stages
 ------

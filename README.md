@@ -8,63 +8,60 @@ sends the aperture out depth-major as 16-bit samples on a forwarded 60 MHz
 clock. It drives the seven catheter select lines, calibrates its corrections
 in the background and is controlled over an SPI slave. The chip is one flat
 level, `pteropod_fes`, in IHP SG13G2 at 120 MHz, with 76 pads and 11 SRAM
-macros. The whole run of commit 89204a7 gave `SIGNOFF PASS`, but its
-records were lost with its machine; the open items are listed under Status.
+macros. It is signed off: the whole `make signoff` of commit ae082bb gave
+`SIGNOFF PASS`, and release 1.0 is that commit.
 
 ![routed chip](doc/images/routed.png)
 
 The routed chip with its seal ring and fill (`make image-routed
-FLOW_VARIANT=chip_eco` in a clone of commit 1ff3277: the last ECO round of
-the whole run of that commit, on the 2,594 um die of the 52% outline): eight
-512x64 banks in two columns in the north, the three 64x64 tables on the south
-edge, the logic between them, and the pad ring with the core clock pad at the
-east end of the south side. The placed chip is doc/images/placed.png (commit
-4ac1a88).
+FLOW_VARIANT=chip_eco` in the clone of commit ae082bb that made the whole
+run below: its last ECO round, on the 2,594 um die of the 52% outline):
+eight 512x64 banks in two columns in the north, the three 64x64 tables on
+the south edge, the logic between them, and the pad ring with the core
+clock pad at the east end of the south side. The placed chip is
+doc/images/placed.png (commit 4ac1a88).
 
 ## Targets
 
-The figures are from the whole `make signoff` of commit 1ff3277 from an
-empty build folder (variant `chip`, its last ECO round `chip_eco`;
-runs/whole_1ff3277.rst) unless a row names another run. That run is not
-signed off: sign-off's `crossings` check and the project's clock-tree check
-failed, and both causes are fixed in commit 89204a7, whose whole run gave
-`SIGNOFF PASS` (runs/whole_89204a7.rst: routed `clk` skew 0.263 ns,
-insertion 2.901 to 3.164 ns). That run's csv and report were lost when its
-machine was replaced, so the table keeps the figures of 1ff3277 until the
-whole run of the next commit ends.
+The figures are from the whole `make signoff NUM_CORES=8
+SIGNOFF_ARGS="--record -j 8"` of commit ae082bb from an empty build folder
+(variant `chip`, its last ECO round `chip_eco`; runs/whole_ae082bb.rst),
+whose `runs/signoff.csv` is committed, unless a row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Die area | 6,728,836 um2 at most (52% starting utilization) | 2,594 um square, 6,728,836 um2, core 1,869.12 x 1,871.1 um; 51.9% starting utilization, 58.0% final | runs/outline.rst, `make check-utilization`, sign-off `goals` |
-| Setup, every mode, slow corner | 0 ns or more | +0.216 ns (func, mbist), +0.153 ns (shift, capture); recovery and removal met in every mode at every corner | sign-off `slack` |
-| Hold, every mode, slow, typical and fast | 0 ns or more | +0.042 ns (fast corner), +0.091 ns (slow, shift and capture) | sign-off `slack` |
-| Clock insertion delay | 3.5 ns at most | `clk` 2.911 to 3.516 ns over 4,496 sinks, SRAM clock pins included (extracted, slow corner): over the limit, at the 250 registers between the two stacked tables. Fixed in commit 6a16316 (a branch of their own); on global routing's parasitics the latest sink moves from 3.682 to 3.314 ns | `make check-clock-tree`, runs/whole_1ff3277.rst |
-| Clock skew | 0.6 ns at most | `clk` 0.605 ns (over the limit, same cause; 0.574 to 0.213 ns on global routing's parasitics with the fix), `adc_clk` 0.143, `spi_sck` 0.022, `clk_div2` 0.029 ns; sign-off `clocks` passes (38 of 38) | `make check-clock-tree`, runs/whole_1ff3277.rst |
+| Die area | 6,728,836 um2 at most (52% starting utilization) | 2,594 um square, 6,728,836 um2, core 1,869.12 x 1,871.1 um; 51.9% starting utilization, 57.9% final | runs/outline.rst, `make check-utilization`, sign-off `goals` |
+| Setup, every mode, slow corner | 0 ns or more | +0.136 ns (func, mbist), +0.139 ns (shift, capture); recovery and removal met in every mode at every corner | sign-off `slack` (84 of 84) |
+| Hold, every mode, slow, typical and fast | 0 ns or more | +0.044 ns (fast, shift and capture), +0.068 ns (fast, func and mbist), +0.052 ns (slow, shift and capture) | sign-off `slack` |
+| Clock insertion delay | 3.5 ns at most | `clk` 2.901 to 3.164 ns over 4,496 sinks, SRAM clock pins included; `adc_clk` 1.498 to 1.639, `spi_sck` 1.956 to 1.980, `clk_div2` 0.676 to 0.712 ns (extracted, slow corner) | `make check-clock-tree` |
+| Clock skew | 0.6 ns at most | `clk` 0.263 ns (0.174 after the tree), `adc_clk` 0.141, `spi_sck` 0.024, `clk_div2` 0.035 ns; sign-off `clocks` passes (38 of 38) | `make check-clock-tree`, runs/whole_ae082bb.rst |
 | Slew and capacitance | Liberty's limits; clock pins 150 ps | pass at every corner (37 of 37 items) | sign-off `electrical` |
-| Static IR drop at the simulated power | 1.6% at most | 0.91% (10.9 mV) at 104.5 mW | sign-off `ir`, `power` |
-| Power of the BIST run beside the workload | below the workload's peak (finding R10) | 71.97 mW against 104.5 mW, IR drop 0.78% | `scripts/power_bist.sh` |
+| Static IR drop at the simulated power | 1.6% at most | 0.93% (11.2 mV) on VDD, 0.68% on VSS, at 104.7 mW | sign-off `ir`, `power` |
+| Power of the BIST run beside the workload | below the workload's peak (finding R10) | 72.15 mW against 104.7 mW, IR drop 0.77% | `scripts/power_bist.sh` |
 | Frame marker to catheter select | 8 cycles at most | 6 cycles | testbench, all runs |
 | Aperture drain | 16,384 cycles at most | 16,384 cycles | testbench, all runs |
 | Spare-cell distance | 200 um at most | 186.3 um, 73 clusters | `make check-spares` |
 | Decap in free gaps of four sites or more | every gap | every gap (largest free gap 3 sites) | `make check-decap` |
-| Global route overflow | none | 0 on every layer | runs/whole_1ff3277.rst |
-| DRC with density and antennas, LVS | no marker, no waiver | DRC pass (sign-off counts none of the 889 markers inside the kit's pad cells, where a bond pad meets its I/O cell); LVS pass | sign-off `drc`, `lvs` |
-| Antennas | none | none (41 nets after the first route, 2 after one repair round, 0 after two; 231 diodes) | sign-off `antenna`, runs/whole_1ff3277.rst |
-| Clock-domain crossings | each listed, with its scheme | fail: 12 `adc_data_a` bits read as asynchronous inputs, because of a bound set from the ports. Fixed in commit 985419a (bound from `adc_clk`): 11 of 11 pass on the same database; CI checks it on the placed database | sign-off `crossings` |
-| Memory BIST on all 11 macros | passes on the final netlist | passes, every run from four starts | sign-off `gatesim` |
-| Size | about 31,000 cells, `TAPS` 2 to 6 | `TAPS` 2: 29,243 cells without buffers and ties; 1,949 delay cells after the tree (1,584 at the bank inputs), 120 more at global route, 11 in the ECO | sign-off `size`, runs/whole_1ff3277.rst |
+| Global route overflow | none | 0 on every layer | runs/whole_ae082bb.rst |
+| DRC with density and antennas, LVS | no marker, no waiver | DRC pass (sign-off counts none of the 889 markers inside the kit's pad cells, where a bond pad meets its I/O cell); LVS pass (25 of 25) | sign-off `drc`, `lvs` |
+| Antennas | none | none (30 nets after the first route, 1 after the route stage's three repair rounds, closed by the first ECO round's diode; 3 after its reroute, 0 after one round; 205 diodes) | sign-off `antenna`, runs/whole_ae082bb.rst |
+| Clock-domain crossings | each listed, with its scheme | 11 of 11 pass | sign-off `crossings` |
+| Memory BIST on all 11 macros | passes on the final netlist | passes, every run from four starts (24 of 24) | sign-off `gatesim` |
+| Size | about 31,000 cells, `TAPS` 2 to 6 | `TAPS` 2: 29,243 cells without buffers and ties; 1,945 delay cells after the tree (1,584 at the bank inputs), 42 more at global route, 1 in the ECO | sign-off `size`, runs/whole_ae082bb.rst |
 | Coverage | 90% of lines and branches | 99.0% and 97.6% (12 runs) | sign-off `coverage`, in CI |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | 27 of 30 (90%), 19 of 20 (95%) | sign-off `mutants`, in CI (runs/mutants.rst) |
 
 The chip has one level, so its flat timing is the sign-off timing. Earlier
-runs (`base`, `base_eco` on the 2,613 um die, and the pilot of 3045394) are
-in runs/index.rst.
+runs (`base`, `base_eco` on the 2,613 um die, the pilot of 3045394, and the
+whole runs of 1ff3277 and 89204a7) are in runs/index.rst.
 
 ## Status
 
-The chip is signed off at commit 89204a7 by the command's verdict
-(`SIGNOFF PASS`, 29 checks), but the run's records did not survive, so
-the release waits for the whole run of a later commit.
+The chip is signed off: `SIGNOFF PASS pteropod_fes: 29 passed; not
+applicable: lock, frozen, rebuilt, levels, record` on the whole run of
+commit ae082bb, with every project step after it passing. signoff/pending is
+empty. Release 1.0 is commit ae082bb; the commits after it add records and
+documents only.
 
 Closed:
 
@@ -79,34 +76,30 @@ Closed:
   passing on the placed database, and CI through placement with the
   floorplan, scan and spare-cell checks
 - the 52% outline (runs/outline.rst); hold repaired at its causes (one
-  corner a session at the tree, a per-pin step at global route, 11 ECO
-  cells); antennas, DRC, LVS, IR drop, setup and hold in every mode, gate
-  level BIST, spare cells, decap and utilization on the run of 1ff3277
+  corner a session at the tree, a per-pin step at global route, one ECO
+  delay cell); the strip branch of the clock tree; antennas repaired in the
+  route stage with the route-marker stops; the ECO by query in two chained
+  rounds (runs/eco_query.rst, runs/eco_setup.rst)
 - the flow estimate's error against sign-off measured on the planned tree
   (hold at the fast corner: median -0.004, 1st percentile -0.046 ns; setup:
   median 0.000, 1st percentile -0.021 ns); `HOLD_SLACK_MARGIN` 0.1 and
   `SETUP_SLACK_MARGIN` 0.2 ns kept (runs/whole_chip.rst,
-  `scripts/estimate_error.py`)
-- the ECO by query with hold delay cells, diodes and setup repair by
-  resizing, the resizes' routed effect included (runs/eco_query.rst,
-  runs/eco_setup.rst: worst setup 0.108 to 0.528 ns against 0.522 forecast)
-- the strip branch of the clock tree and the route-marker stops of the
-  route stage and ECO rounds, in the whole run of 89204a7 (runs/whole_89204a7.rst)
-- hand-off views, pinout and integration notes with their generators (`make
-  views`, `make pinout`, `make integration-figures`)
+  `scripts/estimate_error.py`); the last ECO query against sign-off within
+  0.001 ns (runs/whole_ae082bb.rst)
+- the whole `make signoff` of commit ae082bb from an empty build folder:
+  `SIGNOFF PASS`, BIST power, four-state and scan shift simulation, scan,
+  spare-cell, decap, utilization and clock-tree checks, all passing
+- hand-off views built and checked from the signed-off database in that run
+  (`make views`: sealed GDS, LVS and simulation netlists, SDC of each mode,
+  SPEF and Liberty for each corner, LEF abstract); the pinout
+  (doc/pinout.rst) and the integration figures (doc/integration_figures.rst)
+  generated from it (`make pinout`, `make integration-figures`)
 
 Open:
 
-- the whole `make signoff` of commit ae082bb from an empty build folder,
-  under way (8 threads): the commit of 89204a7 with the hand-off Liberty
-  models written without the board's driving cell (`flow/views.tcl`, not a
-  flow stage input). Its csv is the one to be committed;
-  signoff/pending is empty for it
-- integration figures (doc/integration_figures.rst) and the pinout
-  (doc/pinout.rst) are generated from the run of 1ff3277 (`chip_eco`); they
-  are regenerated from the signed-off run
-- release 1.0, the `--release` run and the clean-clone confirmation wait for a
-  signed-off database
+- the `--release` run on the signed-off database, under way
+- the clean-clone confirmation of release 1.0: a second `make signoff` of
+  commit ae082bb from an empty build folder, under way
 
 Weaknesses: software must not set `CTRL.run` during BIST (the run would start
 on zeroed tables, and nothing refuses it); a soft reset during a calibration
@@ -114,7 +107,12 @@ update can leave one element without its update (both stated in
 doc/interface.rst); the ECO list doubles the stated need of a pin that its
 first pass left alone (a comment figure only, the choice is bound by setup);
 an ECO round with resizes left a Metal5 short after its second antenna round
-(runs/eco_setup.rst), which the stage now stops on but does not avoid.
+(runs/eco_setup.rst), which the stage now stops on but does not avoid; the
+route stage's antenna rounds went 30, 3, 4 nets and left 1 net to the ECO,
+which is how the stage is meant to end but not the clean route that its
+design aims at.
+The whole run of 89204a7 also gave `SIGNOFF PASS`, but its records were lost
+with its machine (runs/whole_89204a7.rst).
 
 ## Documents
 
@@ -146,8 +144,8 @@ flow through placement on 8 threads, `signoff run --early` and the
 crossings check on the placed database, and the floorplan, scan and
 spare-cell checks, and ends with a line
 counting the steps that passed and failed. CI calls it from `.ci/run`. From a clean clone
-of commit 6a16316 with an empty `HOME` (4 threads) it gave `9 passed, 0
-failed` in 24 minutes. The commits after it change records, documents and the
+of commit ae082bb with an empty `HOME` (`NUM_CORES=4`) it gave `9 passed, 0
+failed` in 10 minutes. The commits after it change records, documents and the
 layout picture only.
 
 ## Build
