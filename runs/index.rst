@@ -318,3 +318,23 @@ Area is standard cells without fill, in um2.
      - DRC pass; LVS pass; antennas pass; spare cells 186.3 um
      - 673,830
      - whole_ae082bb
+   * - ``--release`` on the database of the whole run of ae082bb
+     - ae082bb
+     - ``SIGNOFF PASS``, 30 checks, ``record`` compared and passed
+     - +0.136
+     - 0
+     - +0.044
+     - 0
+     - DRC pass; LVS pass
+     - 673,830
+     - whole_ae082bb
+   * - ``chip``, clean-clone confirmation of release 1.0
+     - ae082bb
+     - ``SIGNOFF PASS``, 29 checks, every project step; ``runs/signoff.csv`` equal to the committed one
+     - +0.136
+     - 0
+     - +0.044
+     - 0
+     - DRC pass; LVS pass
+     - 673,830
+     - whole_ae082bb

@@ -165,3 +165,14 @@ SPEF.
      - 0.141
      - 0.024
      - 0.035
+
+Release run and confirmation
+----------------------------
+
+``signoff run signoff/pteropod_fes.toml --release -j 6`` on this run's
+build folder gave ``SIGNOFF PASS pteropod_fes: 30 passed; not applicable:
+lock, frozen, rebuilt, levels``; its ``record`` check compared the figures
+with the committed ``runs/signoff.csv`` and passed. A second clean clone of
+commit ae082bb, from an empty build folder, ran the same ``make signoff``:
+``SIGNOFF PASS`` (29 checks), a ``runs/signoff.csv`` byte for byte equal to
+this run's, and the same lines from every project step.

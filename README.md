@@ -95,11 +95,17 @@ Closed:
   (doc/pinout.rst) and the integration figures (doc/integration_figures.rst)
   generated from it (`make pinout`, `make integration-figures`)
 
-Open:
+- `signoff run signoff/pteropod_fes.toml --release -j 6` on the signed-off
+  database of that run: `SIGNOFF PASS pteropod_fes: 30 passed; not
+  applicable: lock, frozen, rebuilt, levels` (`record` compared with the
+  committed csv and passed)
+- the clean-clone confirmation of release 1.0: a second `make signoff
+  NUM_CORES=8 SIGNOFF_ARGS="--record -j 8"` of commit ae082bb from an empty
+  build folder gave `SIGNOFF PASS` (29 checks), a `runs/signoff.csv` equal
+  to the committed one byte for byte, and the same project-step lines as
+  this README (BIST 72.151 mW, spares 186.3 um, clock-tree figures)
 
-- the `--release` run on the signed-off database, under way
-- the clean-clone confirmation of release 1.0: a second `make signoff` of
-  commit ae082bb from an empty build folder, under way
+Open: none of the specification's targets. The weaknesses below stay listed.
 
 Weaknesses: software must not set `CTRL.run` during BIST (the run would start
 on zeroed tables, and nothing refuses it); a soft reset during a calibration
