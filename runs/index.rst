@@ -338,3 +338,13 @@ Area is standard cells without fill, in um2.
      - DRC pass; LVS pass
      - 673,830
      - whole_ae082bb
+   * - ``chip``, route stage taken up from the saved first route of the whole run of 2c62ea6 (``make route-resume``)
+     - 2c62ea6
+     - route stage: antenna rounds 30, 1, 1 nets, none left (30, 3, 4 and 1 left in one session)
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - route stage: no marker; sign-off not run
+     - not read
+     - antenna_rounds

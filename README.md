@@ -116,7 +116,10 @@ an ECO round with resizes left a Metal5 short after its second antenna round
 (runs/eco_setup.rst), which the stage now stops on but does not avoid; the
 route stage's antenna rounds went 30, 3, 4 nets and left 1 net to the ECO,
 which is how the stage is meant to end but not the clean route that its
-design aims at.
+design aims at. The same first route, taken up by `make route-resume`, went
+30, 1, 1 and ended with none (runs/antenna_rounds.rst): what the rounds leave
+is made by the reroutes, not by a lack of room, and the route stage was not
+changed for it.
 The whole run of 89204a7 also gave `SIGNOFF PASS`, but its records were lost
 with its machine (runs/whole_89204a7.rst).
 
@@ -160,7 +163,7 @@ layout picture only.
 |---|---|
 | `make synth`, `make floorplan`, `make place` | the flow's databases under `build/flow` |
 | `make cts`, `make route`, `make final`, `make gds` | clock tree, routing, final database, sealed and filled GDS |
-| `make route-resume` | the route stage taken up again from the database that its first detailed route saved (`flow/route_resume.tcl`), for a run that stopped in its antenna rounds |
+| `make route-resume` | the route stage taken up again from the database that its first detailed route saved (`flow/route_resume.tcl`), for a run that stopped in its antenna rounds; its routed database is checked as any other but is not the one that the stage gives in one session (runs/antenna_rounds.rst) |
 | `make views` | from the final database: the LVS and simulation netlists, the SDC of each mode, SPEF and Liberty for each corner, the LEF abstract and the pinout, each with its check |
 | `make pinout`, `make feed-points` | doc/pinout.rst from a database, checked against the RTL's ports; the IR-drop sources of the sign-off configuration |
 | `make signoff` | the chip rebuilt to its routed database, the ECO rounds, the last round's GDS and views, the whole sign-off, the BIST power run (`scripts/power_bist.sh`) and the project's own checks; `SIGNOFF_ARGS` passes options such as `--record` |
