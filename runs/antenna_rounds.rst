@@ -87,3 +87,23 @@ Not changed and not run: a fourth round, or a diode beside every gate of each
 net that a round reroutes (the mechanism of ``net11155``). Either changes the
 route stage of the signed-off flow and would need a new whole run; neither
 was tried.
+
+A stricter antenna deck on the last ECO round's GDS
+----------------------------------------------------
+
+The sign-off command's guide (closing, ihp-sg13g2) gives a stricter copy of
+the kit's antenna deck, which passes a gate's ratio on a layer only where
+the connected piece holds a diode, not wherever the gate has one (an edit of
+three lines), and says that a ratio up to 220 against the limit of
+200 may stand. It was run, as a run-time copy outside the repository, on
+``6_final.gds`` of ``chip_eco`` from the whole run of 2c62ea6 (``klayout -b
+-r strict.drc``, 6 threads, 22 minutes). It marked one gate, in rules
+``Ant.b`` on Metal4, Metal5, TopMetal1 and TopMetal2 (the same two gate
+shapes, 8 markers): cumulative ratio 200.54 (Metal2 4.30, Metal3 40.28,
+Metal4 155.38), no diode on the piece. The gate is in ``_35810_``
+(``sg13g2_o21ai_1``); ``check_antennas -net net10097`` on the same database
+gives its pin ``A2`` a cumulative Metal4 ratio of 199.96 and the net no
+violation. The two differ by 0.3% in the gate area they divide by; the
+sign-off ``antenna`` check passes. This gate is 0.27% over the stricter
+deck's limit and is left as it is; a diode on ``net10097`` beside
+``_35810_`` in an ECO round would clear it, at the cost of a new sign-off.

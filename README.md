@@ -119,7 +119,12 @@ which is how the stage is meant to end but not the clean route that its
 design aims at. The same first route, taken up by `make route-resume`, went
 30, 1, 1 and ended with none (runs/antenna_rounds.rst): what the rounds leave
 is made by the reroutes, not by a lack of room, and the route stage was not
-changed for it.
+changed for it. A stricter copy of the kit's antenna deck, run as a probe on
+the last ECO round of the whole run of 2c62ea6, marks one gate
+of `_35810_` (by its ratios the pin `A2` on `net10097`) at a cumulative
+ratio of 200.54 against 200, where the flow's check reads 199.96 for that
+pin and sign-off passes; it is left as it
+is (runs/antenna_rounds.rst).
 The whole run of 89204a7 also gave `SIGNOFF PASS`, but its records were lost
 with its machine (runs/whole_89204a7.rst).
 
