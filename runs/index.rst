@@ -348,3 +348,13 @@ Area is standard cells without fill, in um2.
      - route stage: no marker; sign-off not run
      - not read
      - antenna_rounds
+   * - ``chip``, whole ``make signoff`` from an empty build folder on the replaced machine
+     - 2c62ea6
+     - whole sign-off of ``chip_eco``: ``SIGNOFF PASS``, 29 checks, every project step; ``runs/signoff.csv`` equal to the committed one
+     - +0.136
+     - 0
+     - +0.044
+     - 0
+     - DRC pass; LVS pass; antennas pass; spare cells 186.3 um
+     - 673,830
+     - whole_ae082bb

@@ -176,3 +176,23 @@ with the committed ``runs/signoff.csv`` and passed. A second clean clone of
 commit ae082bb, from an empty build folder, ran the same ``make signoff``:
 ``SIGNOFF PASS`` (29 checks), a ``runs/signoff.csv`` byte for byte equal to
 this run's, and the same lines from every project step.
+
+Confirmation on a replaced machine
+----------------------------------
+
+The machine that made the runs above was replaced, with their build folders.
+On its successor, a clean clone of commit 2c62ea6 (the flow files of
+ae082bb; later commits change records and documents) ran the same ``make
+signoff NUM_CORES=8 SIGNOFF_ARGS="--record -j 8"`` from an empty build
+folder, in 4 h 38 min beside the CI run, the resumed route stage and the
+stricter antenna deck of runs/antenna_rounds.rst. It gave ``SIGNOFF PASS
+pteropod_fes: 29 passed; not applicable: lock, frozen, rebuilt, levels,
+record`` and exited 0, with a ``runs/signoff.csv`` byte for byte equal to
+the committed one. Its stage lines repeat this run's: antenna rounds of 30,
+3 and 4 nets with 1 left, the first ECO round's three edits (the delay cell
+in front of ``u_adc_capture.a_q[5]``, the diode on
+``write_a_word_data[61]``, ``place8449`` to ``buf_2``), no edit in the
+second; and so do the project steps: BIST ``power_mw=72.151``, four-state
+and scan shift pass, spares 186.3 um (73 clusters), decap (largest free
+gap 3 sites), utilization 51.9% and 57.9%, ``clk`` 2.901 to 3.164 ns with
+skew 0.263 ns, ``adc_clk`` 0.141, ``spi_sck`` 0.024, ``clk_div2`` 0.035 ns.

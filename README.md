@@ -104,6 +104,11 @@ Closed:
   build folder gave `SIGNOFF PASS` (29 checks), a `runs/signoff.csv` equal
   to the committed one byte for byte, and the same project-step lines as
   this README (BIST 72.151 mW, spares 186.3 um, clock-tree figures)
+- the same confirmation on the machine that replaced the one of these runs:
+  a clean clone of commit 2c62ea6 (the flow files of ae082bb) from an empty
+  build folder gave `SIGNOFF PASS` (29 checks), the committed
+  `runs/signoff.csv` byte for byte and the same project-step lines
+  (runs/whole_ae082bb.rst)
 
 Open: none of the specification's targets. The weaknesses below stay listed.
 
@@ -159,8 +164,9 @@ crossings check on the placed database, and the floorplan, scan and
 spare-cell checks, and ends with a line
 counting the steps that passed and failed. CI calls it from `.ci/run`. From a clean clone
 of commit ae082bb with an empty `HOME` (`NUM_CORES=4`) it gave `9 passed, 0
-failed` in 10 minutes. The commits after it change records, documents and the
-layout picture only.
+failed` in 10 minutes, and from one of commit 2c62ea6 on the replaced machine
+the same in 20 minutes, beside a whole `make signoff`. The commits after
+ae082bb change records, documents and the layout picture only.
 
 ## Build
 
