@@ -80,8 +80,9 @@ signoff`` runs the stage in one session, so its route stage leaves one net
 for the first ECO round, which repairs and reroutes it in the same way.
 
 It also shows that ``make route-resume`` does not repeat the in-session
-route stage bit for bit: a build folder resumed that way holds a different,
-equally checked, routed database.
+route stage bit for bit: a build folder resumed that way holds a different
+routed database, which passed the stage's own marker check here and was not
+signed off.
 
 Not changed and not run: a fourth round, or a diode beside every gate of each
 net that a round reroutes (the mechanism of ``net11155``). Either changes the

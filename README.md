@@ -174,7 +174,7 @@ ae082bb change records, documents and the layout picture only.
 |---|---|
 | `make synth`, `make floorplan`, `make place` | the flow's databases under `build/flow` |
 | `make cts`, `make route`, `make final`, `make gds` | clock tree, routing, final database, sealed and filled GDS |
-| `make route-resume` | the route stage taken up again from the database that its first detailed route saved (`flow/route_resume.tcl`), for a run that stopped in its antenna rounds; its routed database is checked as any other but is not the one that the stage gives in one session (runs/antenna_rounds.rst) |
+| `make route-resume` | the route stage taken up again from the database that its first detailed route saved (`flow/route_resume.tcl`), for a run that stopped in its antenna rounds; its routed database is not the one that the stage gives in one session (runs/antenna_rounds.rst) |
 | `make views` | from the final database: the LVS and simulation netlists, the SDC of each mode, SPEF and Liberty for each corner, the LEF abstract and the pinout, each with its check |
 | `make pinout`, `make feed-points` | doc/pinout.rst from a database, checked against the RTL's ports; the IR-drop sources of the sign-off configuration |
 | `make signoff` | the chip rebuilt to its routed database, the ECO rounds, the last round's GDS and views, the whole sign-off, the BIST power run (`scripts/power_bist.sh`) and the project's own checks; `SIGNOFF_ARGS` passes options such as `--record` |
