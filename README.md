@@ -165,8 +165,9 @@ spare-cell checks, and ends with a line
 counting the steps that passed and failed. CI calls it from `.ci/run`. From a clean clone
 of commit ae082bb with an empty `HOME` (`NUM_CORES=4`) it gave `9 passed, 0
 failed` in 10 minutes, and from one of commit 2c62ea6 on the replaced machine
-the same in 20 minutes, beside a whole `make signoff`. The commits after
-ae082bb change records, documents and the layout picture only.
+the same in 20 minutes, beside a whole `make signoff`, and from one of commit
+4f984c6 the same in 17 minutes. The commits after ae082bb change records,
+documents and the layout picture only.
 
 ## Build
 
