@@ -494,9 +494,18 @@ most 25,000 ``clk`` cycles.
 
 During BIST, table writes over SPI are ignored, and reads of the tables and of
 the accumulator memory return 0. Registers stay accessible, and a soft reset
-written during BIST is ignored. A run requested during BIST starts when BIST
-ends, which is before the tables can be reloaded, so ``CTRL.run`` must not be
-set during BIST.
+written during BIST is ignored.
+
+``bist_busy`` rises at the rising edge of ``clk`` after the one at which the
+accepted start takes effect, and clears at the 21,136th rising edge of ``clk``
+after that. While it is set, ``CTRL.run`` is held clear (from release 1.1): a
+``CTRL`` write that takes effect at any rising edge of ``clk`` at which
+``bist_busy`` is still set, the edge at which it clears included, leaves
+``run`` clear, so ``CTRL`` reads back ``run`` = 0, and no run starts when BIST
+ends. ``cal_en`` is written by the same write as usual, and a write that clears
+``run`` acts as before. A run is requested by setting ``CTRL.run`` again once
+``STATUS.bist_done`` is set, after the tables have been reloaded. No status flag
+records the refused write: reading ``CTRL`` back shows it.
 A ``COMMAND`` write that sets both ``soft_reset`` and ``bist_start`` acts as
 two writes of one bit each, both judged on the state before the write. With the
 datapath idle and BIST not running, both act, and BIST runs to the end as after
@@ -601,8 +610,11 @@ Where requests meet
      - the firing is dropped and counted in ``OVERRUN_COUNT``
    * - ``bist_start`` during traffic, drain or calibration update
      - refused, ``STATUS.bist_refused`` set
-   * - ``CTRL.run`` set during BIST or while draining
-     - the run starts once BIST ends and the datapath is idle
+   * - ``CTRL.run`` set during BIST
+     - refused from release 1.1: ``run`` stays clear and reads back 0, no run
+       starts when BIST ends, ``cal_en`` is written
+   * - ``CTRL.run`` set while draining
+     - the run starts once the datapath is idle
    * - ``CTRL.run`` cleared during a firing
      - the firing is stored, then the aperture closes and drains
    * - soft reset during traffic or drain
@@ -633,3 +645,21 @@ written by the flow.
 In test mode the domain resets follow ``rst_n`` directly. While ``rst_n`` is
 low every register is therefore held in reset and every output, ``out_data``
 included, is low whatever ``scan_enable`` and the scan inputs do.
+
+Changes in release 1.1
+----------------------
+
+Release 1.1 is release 1.0 with one functional change, made in metal only from
+the chip's spare cells:
+
+- ``CTRL.run`` is held clear while ``bist_busy`` is set (Memory BIST). In
+  release 1.0 a run set during BIST started as soon as BIST ended, on the
+  zeroed tables that BIST leaves, and software had to avoid it; in release 1.1
+  the write leaves ``run`` clear and ``CTRL`` reads back ``run`` = 0.
+- The register map is unchanged. A status flag for the refused write was
+  weighed and left out: reading ``CTRL`` back already shows the refusal, and a
+  flag would take a spare flip-flop, the gates that set and clear it and a
+  change to the ``STATUS`` read path, the cells of more than one spare cluster
+  and their wiring, for no information that software lacks.
+
+Every other statement of this chapter holds for both releases.

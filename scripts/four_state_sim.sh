@@ -2,7 +2,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/four_state
+out=${FOUR_STATE_OUT:-build/four_state}
 kit="$PDK_ROOT/ihp-sg13g2/libs.ref"
 mkdir -p "$out"
 
@@ -10,7 +10,7 @@ mkdir -p "$out"
 sed '/specify/,/endspecify/d' "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" >"$out/sg13g2_stdcell.v"
 sed '/specify/,/endspecify/d' "$kit/sg13g2_io/verilog/sg13g2_io.v" >"$out/sg13g2_io.v"
 
-rtl=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+rtl=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "${DESIGN_JSON:-design.json}")
 iverilog -g2012 -DFUNCTIONAL -o "$out/sim" -s four_state_sim scripts/four_state_sim.sv $rtl \
   "$out/sg13g2_stdcell.v" "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" "$out/sg13g2_io.v" \
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \

@@ -3,7 +3,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 config=${1:-signoff/pteropod_fes.toml}
-out=build/power_bist
+out=${2:-build/power_bist}
 mkdir -p "$out"
 
 # the sign-off configuration, with its paths made absolute and the power workload moved to the
