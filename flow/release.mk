@@ -51,7 +51,8 @@ $(RELEASE_STAMPS)/synthesis: release-sources FORCE
 $(RELEASE_STAMPS)/eco: FORCE
 	@test -f $(RELEASE_SOURCE_RESULTS)/6_final.odb || { echo "release: no database $(RELEASE_SOURCE_RESULTS)/6_final.odb"; exit 1; }
 	$(call release_stamp,eco,sha256sum <$(RELEASE_SOURCE_RESULTS)/6_final.odb; echo $(RELEASE_ECO_SETTINGS); \
-	  cat flow/release.mk flow/release_eco.tcl flow/release_eco_query.tcl flow/route_markers.tcl)
+	  cat flow/release.mk flow/release_eco.tcl flow/release_eco_query.tcl flow/release_eco_route.tcl \
+	  flow/release_eco_splice.py flow/release_eco_finish.tcl flow/route_markers.tcl)
 
 # synthesis of the patched RTL, for sign-off's equivalence check
 release-synth: $(RELEASE_RESULTS)/1_2_yosys.v
@@ -70,11 +71,17 @@ release-eco: $(RELEASE_RESULTS)/6_final.odb
 $(RELEASE_RESULTS)/6_1_fill.odb: $(RELEASE_STAMPS)/eco
 	mkdir -p $(RELEASE_RESULTS) $(RELEASE_LOGS) $(RELEASE_REPORTS)
 	rm -f $@
-	env time -a -o $(RELEASE_LOGS)/6_1_fill.log \
-	  -f 'Elapsed time: %E[h:]min:sec. CPU time: user %U sys %S (%P). Peak memory: %MKB.' \
-	  $(RELEASE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/release_eco.tcl RUN_LOG_NAME_STEM=6_1_fill \
-	  OR_ARGS="-metrics $(RELEASE_LOGS)/6_1_fill.json" $(RELEASE_ECO_SETTINGS) \
-	  ECO_INPUT_ODB=$(RELEASE_SOURCE_RESULTS)/6_final.odb ECO_INPUT_SDC=$(RELEASE_SOURCE_RESULTS)/6_final.sdc
+	$(RELEASE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/release_eco.tcl RUN_LOG_NAME_STEM=6_0_release_eco \
+	  $(RELEASE_ECO_SETTINGS) ECO_INPUT_ODB=$(RELEASE_SOURCE_RESULTS)/6_final.odb
+	$(RELEASE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/release_eco_route.tcl RUN_LOG_NAME_STEM=6_0_release_route \
+	  $(RELEASE_ECO_SETTINGS)
+	$(OPENROAD) -python -no_init -no_splash flow/release_eco_splice.py $(RELEASE_RESULTS)/6_0_release_patched.odb \
+	  $(RELEASE_RESULTS)/6_0_release_routed.def $(RELEASE_RESULTS)/6_0_release_nets.txt \
+	  $(RELEASE_SOURCE_RESULTS)/6_final.odb $(RELEASE_RESULTS)/6_0_release_spliced.odb $(IMAGE_LEFS) \
+	  >$(RELEASE_LOGS)/6_0_release_splice.log 2>&1 || { tail -5 $(RELEASE_LOGS)/6_0_release_splice.log; exit 1; }
+	tail -1 $(RELEASE_LOGS)/6_0_release_splice.log
+	$(RELEASE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/release_eco_finish.tcl RUN_LOG_NAME_STEM=6_1_fill \
+	  ECO_INPUT_SDC=$(RELEASE_SOURCE_RESULTS)/6_final.sdc
 	test -f $@
 
 $(RELEASE_RESULTS)/6_final.odb: $(RELEASE_RESULTS)/6_1_fill.odb
@@ -100,12 +107,15 @@ $(RELEASE_RESULTS)/pteropod_fes.gds: $(RELEASE_RESULTS)/6_final.gds $(RELEASE_SO
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) $(KLAYOUT) -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/filler.py \
 	  -rd output_file=$(RELEASE_RESULTS)/7_2_top_metal_fill.gds -rd no_activ -rd no_metal \
 	  $(RELEASE_RESULTS)/7_1_sealed.gds >$(RELEASE_LOGS)/7_2_top_metal_fill.log 2>&1
-	$(KLAYOUT) -b -r flow/release_fill.py -rd input=$(RELEASE_RESULTS)/7_2_top_metal_fill.gds \
-	  -rd start=$(RELEASE_SOURCE_RESULTS)/7_2_top_metal_fill.gds \
-	  -rd fill="$(foreach layer,$(FILL_LAYERS),$(RELEASE_SOURCE_RESULTS)/7_3_fill_$(layer).gds)" \
-	  -rd output=$(RELEASE_RESULTS)/7_3_fill \
-	  >$(RELEASE_LOGS)/7_3_fill.log 2>&1 || { tail -20 $(RELEASE_LOGS)/7_3_fill.log; exit 1; }
-	tail -$(words $(FILL_LAYERS)) $(RELEASE_LOGS)/7_3_fill.log
+	for layer in $(FILL_LAYERS); do \
+	  $(KLAYOUT) -b -r flow/release_fill.py -rd input=$(RELEASE_RESULTS)/7_2_top_metal_fill.gds \
+	    -rd start=$(RELEASE_SOURCE_RESULTS)/7_2_top_metal_fill.gds \
+	    -rd fill=$(RELEASE_SOURCE_RESULTS)/7_3_fill_$$layer.gds -rd output=$(RELEASE_RESULTS)/7_3_fill \
+	    >$(RELEASE_LOGS)/7_3_fill_$$layer.log 2>&1 & \
+	  jobs="$$jobs $$!"; \
+	done; \
+	status=0; for job in $$jobs; do wait $$job || status=1; done; \
+	cat $(foreach layer,$(FILL_LAYERS),$(RELEASE_LOGS)/7_3_fill_$(layer).log); exit $$status
 	$(KLAYOUT) -b -r flow/merge_fill.py -rd input=$(RELEASE_RESULTS)/7_2_top_metal_fill.gds \
 	  -rd fill="$(foreach layer,$(FILL_LAYERS),$(RELEASE_RESULTS)/7_3_fill_$(layer).gds)" -rd output=$@.tmp.gds \
 	  >$(RELEASE_LOGS)/7_4_merge_fill.log 2>&1

@@ -1,12 +1,9 @@
-utl::set_metrics_stage "release_eco__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_INPUT_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-source [file join [file dirname [file normalize [info script]]] route_markers.tcl]
 source [file join [file dirname [file normalize [info script]]] release_eco_query.tcl]
-file delete -force $::env(REPORTS_DIR)/release_eco_drc.rpt
 
 # the register, the BIST state and the spare cluster
 set register [eco_register $::env(ECO_REGISTER)]
@@ -26,8 +23,9 @@ set data_tie [[$mux findITerm $data_pin] getNet]
 set select_tie [[$mux findITerm S] getNet]
 
 # Spare cells and their tie nets are dont_touch, which also stops an edit of their pins.
-set touched [list $mux $register $next_net $state_net $data_tie $select_tie]
-foreach object $touched {
+set touched {}
+foreach object [list $mux $register $next_net $state_net $data_tie $select_tie] {
+  lappend touched $object [$object isDoNotTouch]
   $object setDoNotTouch 0
 }
 [$mux findITerm $data_pin] disconnect
@@ -37,8 +35,8 @@ foreach object $touched {
 [$register findITerm D] disconnect
 [$register findITerm D] connect $held_net
 [$mux findITerm X] connect $held_net
-foreach object [list $mux $data_tie $select_tie] {
-  $object setDoNotTouch 1
+foreach {object flag} $touched {
+  $object setDoNotTouch $flag
 }
 set changed [list $next_net $held_net $state_net]
 foreach tie [list $data_tie $select_tie] {
@@ -58,63 +56,17 @@ close $file
 puts "release_eco: [$mux getName] on [$state_net getName] between [$next_net getName] and\
   [$register getName]/D; [llength $changed] nets to route"
 
-# Every other routed net is held as special wiring while the changed nets are routed, so that
-# the router neither moves nor crosses it. Its own wiring stays in the database throughout; its
-# route guides are dropped, since the router checks every net's guides against the ECO's layers.
-set held {}
-foreach net [$block getNets] {
-  if { [$net isSpecial] || [$net getWire] == "NULL" || [lsearch -exact $changed $net] >= 0 } {
-    continue
-  }
-  eco_hold_net $net
-  $net clearGuides
-  lappend held $net
-}
+# The changed nets lose their wiring here and are routed in a scratch session of their own
+# (flow/release_eco_route.tcl), from this database's DEF.
 foreach net $changed {
   if { [$net getWire] != "NULL" } {
     odb::dbWire_destroy [$net getWire]
   }
-  $net clearGuides
 }
-set before [eco_wiring_digest $held]
-puts "release_eco: [llength $held] nets held"
-
-# routing of the changed nets, between ECO_BOTTOM_LAYER and ECO_TOP_LAYER
-set_routing_layers -signal $::env(ECO_BOTTOM_LAYER)-$::env(ECO_TOP_LAYER)
-set tech [ord::get_db_tech]
-set guide_layers {}
-for { set level 1 } { $level <= [[$tech findLayer $::env(ECO_TOP_LAYER)] getRoutingLevel] } { incr level } {
-  lappend guide_layers [[$tech findRoutingLayer $level] getName]
-}
-eco_guides $changed $::env(ECO_GUIDE_MARGIN) $guide_layers
-if { [info exists ::env(ECO_SAVE_HELD)] } {
-  write_db $::env(ECO_SAVE_HELD)
-}
-detailed_route -output_drc $::env(REPORTS_DIR)/release_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-route_markers_none $::env(REPORTS_DIR)/release_eco_drc.rpt release_eco
-
-# held nets back to their own wiring
-foreach net $held {
-  eco_release_net $net
-}
-if { [eco_wiring_digest $held] != $before } {
-  error "release_eco: the wiring of a held net changed"
-}
+set file [open $::env(RESULTS_DIR)/6_0_release_nets.txt w]
 foreach net $changed {
-  if { [$net getWire] == "NULL" } {
-    error "release_eco: [$net getName] was not routed"
-  }
+  puts $file [$net getName]
 }
-
-# Antennas are mended by the router's layer changes only: a diode would be a new cell.
-set antennas [check_antennas -report_file $::env(REPORTS_DIR)/release_eco_antennas.log]
-utl::metric_integer "release_eco__antenna__violating__nets" $antennas
-if { $antennas > 0 } {
-  error "release_eco: $antennas nets over the antenna ratio"
-}
-if { ![design_is_routed] } {
-  error "release_eco: the design has unrouted nets"
-}
-utl::metric_integer "release_eco__net__count__rerouted" [llength $changed]
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(ECO_INPUT_SDC) $::env(RESULTS_DIR)/6_1_fill.sdc
+close $file
+write_db $::env(RESULTS_DIR)/6_0_release_patched.odb
+write_def $::env(RESULTS_DIR)/6_0_release_patched.def

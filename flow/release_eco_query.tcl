@@ -1,5 +1,4 @@
-# queries and wiring helpers of flow/release_eco.tcl
-package require sha256
+# queries and wiring helpers of flow/release_eco.tcl and flow/release_eco_route.tcl
 
 # the one register whose instance name begins with the RTL's register name
 proc eco_register { name } {
@@ -308,45 +307,6 @@ proc eco_hold_net { net } {
   $net setSpecial
 }
 
-proc eco_release_net { net } {
-  foreach swire [$net getSWires] {
-    odb::dbSWire_destroy $swire
-  }
-  $net clearSpecial
-}
-
-# every shape of every net's wiring, in one string
-proc eco_wiring_digest { nets } {
-  set iterator [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  set text {}
-  foreach net $nets {
-    append text [$net getName]
-    if { [$net getWire] == "NULL" } {
-      continue
-    }
-    $iterator begin [$net getWire]
-    while { [$iterator getNextPath $path] } {
-      while { [$iterator getNextShape $path_shape] } {
-        set shape [$path_shape cget -shape]
-        set box [$shape getBox]
-        if { [$shape isVia] } {
-          set via [$shape getTechVia]
-          if { $via == "NULL" } {
-            set via [$shape getVia]
-          }
-          append text " [$via getName]"
-        } else {
-          append text " [[$shape getTechLayer] getName]"
-        }
-        append text " [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
-      }
-    }
-    append text "\n"
-  }
-  return [string length $text]:[::sha2::sha256 $text]
-}
 # Route guides of the changed nets, drawn here rather than by the global router: it counts the held
 # wiring as blockage and then takes the shortest way over a memory. A net whose pins lie on both
 # sides of a row of memories gets a corridor through the gap between them nearest its pins.
@@ -404,7 +364,11 @@ proc eco_guides { nets margin_um layer_names } {
       if { $gap == "" } {
         error "release_eco: no gap in the row of memories under [$net getName]"
       }
+      # Every box keeps the margin from the memories too: their edges carry supply pins on the
+      # routing layers.
       lassign $gap gap_left gap_right
+      set gap_left [expr {$gap_left + $margin}]
+      set gap_right [expr {$gap_right - $margin}]
       foreach side {below above} {
         set xs {}
         set side_ys {}
@@ -418,13 +382,13 @@ proc eco_guides { nets margin_um layer_names } {
         set xs [lsort -real $xs]
         if { $side == "below" } {
           lappend boxes [list [expr {[lindex $xs 0] - $margin}] [expr {[tcl::mathfunc::min {*}$side_ys] - $margin}] \
-            [expr {[lindex $xs end] + $margin}] $row_low]
+            [expr {[lindex $xs end] + $margin}] [expr {$row_low - $margin}]]
         } else {
-          lappend boxes [list [expr {[lindex $xs 0] - $margin}] $row_high \
+          lappend boxes [list [expr {[lindex $xs 0] - $margin}] [expr {$row_high + $margin}] \
             [expr {[lindex $xs end] + $margin}] [expr {[tcl::mathfunc::max {*}$side_ys] + $margin}]]
         }
       }
-      lappend boxes [list $gap_left [expr {$row_low - $margin}] $gap_right [expr {$row_high + $margin}]]
+      lappend boxes [list $gap_left [expr {$row_low - 2 * $margin}] $gap_right [expr {$row_high + 2 * $margin}]]
     }
     $net clearGuides
     foreach box $boxes {
