@@ -307,6 +307,40 @@ proc eco_hold_net { net } {
   $net setSpecial
 }
 
+# The patches of each held net's wiring (RECT in the DEF's routing), which the path iterator of
+# eco_hold_net does not return, onto its special wiring as well.
+proc eco_hold_patches { def held } {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set file [open $def]
+  set in_nets 0
+  set swire ""
+  set patches 0
+  while { [gets $file line] >= 0 } {
+    if { !$in_nets } {
+      set in_nets [regexp {^NETS } $line]
+      continue
+    }
+    if { [regexp {^END NETS} $line] } {
+      break
+    }
+    if { [regexp {^\s*- (\S+)} $line -> name] } {
+      set swire ""
+      if { [dict exists $held $name] } {
+        set swire [lindex [[dict get $held $name] getSWires] 0]
+      }
+    }
+    if { $swire != "" && [regexp {(\S+) \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line \
+         -> layer x y x0 y0 x1 y1] } {
+      odb::dbSBox_create $swire [$tech findLayer $layer] [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] \
+        [expr {$y + $y1}] NONE
+      incr patches
+    }
+  }
+  close $file
+  return $patches
+}
+
 # Route guides of the changed nets, drawn here rather than by the global router: it counts the held
 # wiring as blockage and then takes the shortest way over a memory. A net whose pins lie on both
 # sides of a row of memories gets a corridor through the gap between them nearest its pins.

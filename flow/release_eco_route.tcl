@@ -20,15 +20,16 @@ foreach name [split [string trim [read $file]] "\n"] {
 }
 close $file
 
-set held 0
+set held {}
 foreach net [$block getNets] {
   if { [$net isSpecial] || [$net getWire] == "NULL" || [lsearch -exact $changed $net] >= 0 } {
     continue
   }
   eco_hold_net $net
-  incr held
+  dict set held [$net getName] $net
 }
-puts "release_eco: $held nets held"
+set patches [eco_hold_patches $::env(RESULTS_DIR)/6_0_release_patched.def $held]
+puts "release_eco: [dict size $held] nets held, with $patches patches"
 
 # routing between ECO_BOTTOM_LAYER and ECO_TOP_LAYER, guides from Metal1 up to the top one
 set_routing_layers -signal $::env(ECO_BOTTOM_LAYER)-$::env(ECO_TOP_LAYER)
