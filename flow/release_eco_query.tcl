@@ -330,9 +330,13 @@ proc eco_hold_patches { def held } {
         set swire [lindex [[dict get $held $name] getSWires] 0]
       }
     }
-    if { $swire != "" && [regexp {(\S+) \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line \
-         -> layer x y x0 y0 x1 y1] } {
-      odb::dbSBox_create $swire [$tech findLayer $layer] [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] \
+    if { $swire != "" && [regexp {(?:NEW|ROUTED) (\S+)(?: TAPER)? \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} \
+         $line -> layer x y x0 y0 x1 y1] } {
+      set tech_layer [$tech findLayer $layer]
+      if { $tech_layer == "NULL" } {
+        error "release_eco: no layer $layer in the patch '$line'"
+      }
+      odb::dbSBox_create $swire $tech_layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] \
         [expr {$y + $y1}] NONE
       incr patches
     }
