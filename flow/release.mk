@@ -51,7 +51,7 @@ $(RELEASE_STAMPS)/synthesis: release-sources FORCE
 $(RELEASE_STAMPS)/eco: FORCE
 	@test -f $(RELEASE_SOURCE_RESULTS)/6_final.odb || { echo "release: no database $(RELEASE_SOURCE_RESULTS)/6_final.odb"; exit 1; }
 	$(call release_stamp,eco,sha256sum <$(RELEASE_SOURCE_RESULTS)/6_final.odb; echo $(RELEASE_ECO_SETTINGS); \
-	  cat flow/release.mk flow/release_eco.tcl flow/release_eco_query.tcl flow/release_eco_route.tcl \
+	  cat flow/release_eco.tcl flow/release_eco_query.tcl flow/release_eco_route.tcl \
 	  flow/release_eco_splice.py flow/release_eco_finish.tcl flow/route_markers.tcl)
 
 # synthesis of the patched RTL, for sign-off's equivalence check
@@ -146,14 +146,16 @@ release-checks:
 release-bench: release-sources
 	signoff run signoff/pteropod_fes_1_1.toml --only lock,design,bench --out build/release_bench
 
-# everything of release 1.1 after release 1.0's database; every step runs, and the target fails at
-# the end if one did
+# everything of release 1.1 after release 1.0's database, and the layers whose GDS differs from
+# release 1.0's (build/release_masks.txt); every step runs, and the target fails at the end if one did
 release-signoff:
 	$(MAKE) release-synth
 	$(MAKE) release-eco
 	$(MAKE) release-gds
 	$(MAKE) release-views
 	status=0; \
+	$(KLAYOUT) -b -r scripts/gds_layer_diff.py -rd new=$(RELEASE_RESULTS)/pteropod_fes.gds \
+	  -rd old=$(RELEASE_SOURCE_RESULTS)/pteropod_fes.gds >build/release_masks.txt 2>&1 & masks=$$!; \
 	signoff run $(SIGNOFF_ARGS) signoff/pteropod_fes_1_1.toml || status=1; \
 	scripts/power_bist.sh signoff/pteropod_fes_1_1.toml build/power_bist_1_1 || status=1; \
 	DESIGN_JSON=$(RELEASE_COPY)/design.json FOUR_STATE_OUT=build/four_state_1_1 scripts/four_state_sim.sh || status=1; \
@@ -162,4 +164,6 @@ release-signoff:
 	openroad -no_init -no_splash -threads 4 -db $(RELEASE_RESULTS)/6_final.odb -exit scripts/check_scan.tcl \
 	  || status=1; \
 	$(MAKE) release-checks || status=1; \
+	wait $$masks || status=1; \
+	cat build/release_masks.txt; \
 	exit $$status
