@@ -157,7 +157,8 @@ release-signoff:
 	$(KLAYOUT) -b -r scripts/gds_layer_diff.py -rd new=$(RELEASE_RESULTS)/pteropod_fes.gds \
 	  -rd old=$(RELEASE_SOURCE_RESULTS)/pteropod_fes.gds >build/release_masks.txt 2>&1 & masks=$$!; \
 	signoff run $(SIGNOFF_ARGS) signoff/pteropod_fes_1_1.toml || status=1; \
-	scripts/power_bist.sh signoff/pteropod_fes_1_1.toml build/power_bist_1_1 || status=1; \
+	scripts/power_bist.sh signoff/pteropod_fes_1_1.toml build/power_bist_1_1 \
+	  'test=bist,then=run_in_bist' || status=1; \
 	DESIGN_JSON=$(RELEASE_COPY)/design.json FOUR_STATE_OUT=build/four_state_1_1 scripts/four_state_sim.sh || status=1; \
 	python3 scripts/scan_shift_sim.py $(RELEASE_RESULTS)/6_final.v $(RELEASE_REPORTS)/scan_chains.txt \
 	  --out build/scan_sim_1_1 || status=1; \
