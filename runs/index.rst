@@ -358,3 +358,13 @@ Area is standard cells without fill, in um2.
      - DRC pass; LVS pass; antennas pass; spare cells 186.3 um
      - 673,830
      - whole_ae082bb
+   * - ``chip_1_1``, release 1.1: metal-only ECO on ``chip_eco`` of the run above (``make release-eco``)
+     - eef31fb
+     - release 1.1 sign-off: ``SIGNOFF PASS pteropod_fes_1_1: 31 passed; not applicable: rebuilt, levels, record``
+     - +0.135
+     - 0
+     - +0.044
+     - not run (5 nets routed in a scratch session, 0 violations)
+     - DRC pass; LVS pass (25 of 25); antennas pass
+     - 673,830
+     - release_1_1

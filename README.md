@@ -8,8 +8,11 @@ sends the aperture out depth-major as 16-bit samples on a forwarded 60 MHz
 clock. It drives the seven catheter select lines, calibrates its corrections
 in the background and is controlled over an SPI slave. The chip is one flat
 level, `pteropod_fes`, in IHP SG13G2 at 120 MHz, with 76 pads and 11 SRAM
-macros. It is signed off: the whole `make signoff` of commit ae082bb gave
-`SIGNOFF PASS`, and release 1.0 is that commit.
+macros. Release 1.0 is signed off: the whole `make signoff` of commit ae082bb
+gave `SIGNOFF PASS`, and release 1.0 is that commit. Release 1.1 is release
+1.0 with one functional change made in metal only from a spare cell: a
+`CTRL` write that sets `run` during memory BIST is refused (see Release 1.1
+below, and its status).
 
 ![routed chip](doc/images/routed.png)
 
@@ -55,13 +58,46 @@ The chip has one level, so its flat timing is the sign-off timing. Earlier
 runs (`base`, `base_eco` on the 2,613 um die, the pilot of 3045394, and the
 whole runs of 1ff3277 and 89204a7) are in runs/index.rst.
 
+## Release 1.1
+
+Release 1.1 holds `CTRL.run` clear while memory BIST runs: a `CTRL` write
+that sets `run` during BIST reads back 0 and no run starts when BIST ends
+(doc/interface.rst, Memory BIST and Changes in release 1.1). It is a
+metal-only ECO on release 1.0's final database, wired from one spare MUX2
+(`make release-signoff`, variant `chip_1_1`; runs/release_1_1.rst). Release
+1.0's RTL, constraints and flow stay as they are; the RTL and bench changes
+are the patches in eco/, applied to a copy in `build/release_1_1`.
+
+The figures are from the ECO built on the database of the clean-clone whole
+run of 2c62ea6 (release 1.0's flow files) and its own sign-off,
+`signoff run --record -j 10 signoff/pteropod_fes_1_1.toml`, at commit
+eef31fb (runs/release_1_1.rst), not from a whole `make signoff`.
+
+| Target | Specification | Release 1.1 | Run |
+|---|---|---|---|
+| The change | a `CTRL` write during BIST leaves `run` clear; no run starts when BIST ends | bench run `test=bist,then=run_in_bist` passes on the patched RTL and on the final netlist; fails on release 1.0's RTL (9 errors) | sign-off `bench`, `gatesim` (24 of 24) |
+| Metal-only change | no cell added, removed, moved or resized; base layers, clock tree, pins, outline kept | 0, 0, 0, 0; 5 nets rerouted (bound 5); Metal5, TopVia1, TopMetal1, TopVia2, TopMetal2 unchanged | sign-off `frozen` (12 of 12), `goals` |
+| Equivalence | the final netlist against the patched RTL | `equiv` against its synthesis, `rtl` against its Verilog | sign-off `equiv`, `rtl` |
+| Setup, every mode, slow corner | 0 ns or more | +0.135 ns (func, mbist; release 1.0 +0.136, the same bank-select path), +0.139 ns (shift, capture) | sign-off `slack` (84 of 84) |
+| Hold, every mode and corner | 0 ns or more | +0.044 ns (fast, shift and capture), +0.068 ns (fast, func and mbist), +0.052 ns (slow, shift and capture), as release 1.0 | sign-off `slack` |
+| The new path | met | setup slack 1.266 ns into `run_request`; the old D net's slew 2.447 ns against Liberty's 2.507 ns | runs/release_1_1.rst |
+| Spare-cell distance after the ECO | 200 um at most from a complete, unused cluster | 195.0 um, 72 clusters | `scripts/check_spares.tcl` |
+| Clock tree | as release 1.0 | `clk` 2.901 to 3.164 ns, skew 0.263 ns | `scripts/check_clock_tree.tcl` |
+| BIST power | below the workload's peak | 72.151 mW, IR drop 0.77% | `scripts/power_bist.sh` |
+| DRC, LVS, antennas, IR drop | as release 1.0 | DRC pass; LVS pass (25 of 25); antennas pass; IR drop pass | sign-off `drc`, `lvs`, `antenna`, `ir` |
+| Masks that change | metal and via only | Metal1 to Metal4 and Via1 to Via3 (seven masks; Metal1 only by 0.032 um2 of via enclosure on pins); base layers, Via4, Metal5 and the top metals as release 1.0's | `scripts/gds_layer_diff.py` |
+
 ## Status
 
-The chip is signed off: `SIGNOFF PASS pteropod_fes: 29 passed; not
+Release 1.0 is signed off: `SIGNOFF PASS pteropod_fes: 29 passed; not
 applicable: lock, frozen, rebuilt, levels, record` on the whole run of
 commit ae082bb, with every project step after it passing. signoff/pending is
-empty. Release 1.0 is commit ae082bb; the commits after it add records and
-documents only.
+empty. Release 1.0 is commit ae082bb. The commits after it leave release
+1.0's RTL, constraints and flow stages as they are (`make signoff` still
+rebuilds its `chip_eco`), and add release 1.1: its patches, its ECO stage,
+its sign-off configuration, optional arguments of `scripts/power_bist.sh`
+and `scripts/four_state_sim.sh` whose defaults are release 1.0's, records
+and documents.
 
 Closed:
 
@@ -110,12 +146,35 @@ Closed:
   `runs/signoff.csv` byte for byte and the same project-step lines
   (runs/whole_ae082bb.rst)
 
-Open: none of the specification's targets. The weaknesses below stay listed.
+Release 1.1 (runs/release_1_1.rst):
 
-Weaknesses: software must not set `CTRL.run` during BIST (the run would start
-on zeroed tables, and nothing refuses it); a soft reset during a calibration
-update can leave one element without its update (both stated in
-doc/interface.rst); the ECO list doubles the stated need of a pin that its
+- closed: the specification of the change (doc/interface.rst, Memory BIST,
+  the table of requests that meet, Changes in release 1.1); the RTL and
+  bench patches in eco/ and the patched copy's build
+  (`flow/release_sources.sh`); the bench run `test=bist,then=run_in_bist`,
+  written from the new text, which fails on release 1.0's RTL with 9 errors
+  and passes with the other 11 runs on the patched RTL; CI on the patched
+  copy's lock, design and bench and its four-state simulation (12 steps);
+  the ECO stage by query from spare cluster 35, routed with every other
+  net held and checked against release 1.0 net by net; its sign-off
+  configuration `signoff/pteropod_fes_1_1.toml` (locked limits included,
+  `[frozen]` on release 1.0's database, goals on the frozen figures) with
+  its own sign-off run: `SIGNOFF PASS pteropod_fes_1_1: 31 passed; not applicable: rebuilt, levels, record`; the project's scripts on its database (BIST power
+  72.151 mW, four-state and scan shift simulation, scan, spares 195.0 um,
+  decap, utilization and clock-tree checks), all passing; its hand-off views
+  (`build/flow/views/chip_1_1`)
+- open: the whole `make signoff` of one commit from an empty build folder,
+  which is what signs release 1.1 off (about five to six hours here: release
+  1.0's rebuild, then release 1.1 beside release 1.0's sign-off); until it
+  has run, release 1.1 is a candidate, not a signed-off release, and no
+  commit is named as release 1.1
+
+Open for release 1.0: none of the specification's targets. The weaknesses
+below stay listed.
+
+Weaknesses of release 1.0, which release 1.1 keeps but for the first: a
+soft reset during a calibration update can leave one element without its
+update (stated in doc/interface.rst); the ECO list doubles the stated need of a pin that its
 first pass left alone (a comment figure only, the choice is bound by setup);
 an ECO round with resizes left a Metal5 short after its second antenna round
 (runs/eco_setup.rst), which the stage now stops on but does not avoid; the
@@ -132,6 +191,37 @@ pin and sign-off passes; it is left as it
 is (runs/antenna_rounds.rst).
 The whole run of 89204a7 also gave `SIGNOFF PASS`, but its records were lost
 with its machine (runs/whole_89204a7.rst).
+
+Weaknesses of release 1.1: the only spare clusters whose use keeps the
+200 um target lie north of the memories, so the change runs three nets of
+0.6 to 1.1 mm through the spine between banks 6 and 7, and the old D net's
+`o21ai_1` drives 1.1 mm with a 2.447 ns slew at the slow corner against
+Liberty's 2.507 ns (met, with 2.4% left); the farthest core point from a
+free cluster went from 186.3 to 195.0 um; the guides of `eco_guides` handle
+one row of memories between a net's pins, not more; the splice check
+compares wire paths and not the patches, which LVS and DRC cover on the GDS;
+the mask comparison takes 37 minutes on one thread. The ECO was brought up
+on the database of the clean-clone run of 2c62ea6, not on one built in the
+same run.
+
+What the release 1.0 reports show, for later work (read from the func-mode
+slow-corner sign-off reports of the confirmation run of 2c62ea6, whose
+figures equal those of ae082bb, runs/whole_ae082bb.rst; release 1.1 changes
+none of it):
+
+- The worst setup path at the slow corner is the aperture memory's bank
+  select, `u_aperture_memory.write_a_bank[6]` to
+  `g_bank[2].u_bank.read_enable`, +0.136 ns in func and mbist: one register
+  fans out across the bank row and sets the chip's margin. It is the first
+  path of any faster speed grade.
+- The core reset reaches the SPI registers through a chain of ten
+  `sg13g2_buf_1` with slews up to 0.74 ns (recovery slack +2.48 ns): met, but
+  left to the placer's buffering rather than planned as a tree.
+- 1,584 of the 1,945 hold delay cells sit at the bank inputs, for the SRAM
+  input hold of about 1.0 ns at the slow corner, while each bank is clocked
+  with its read-data registers. Clocking the banks earlier by design, within
+  the skew budget, is the obvious recovery of that area and power; it has not
+  been tried.
 
 ## Documents
 
@@ -158,16 +248,18 @@ make ci
 ```
 
 runs the reference model's self-test, `signoff run signoff/pteropod_fes.toml
---only lock,design,bench,coverage,mutants`, the four-state simulation, the
-flow through placement on 8 threads, `signoff run --early` and the
+--only lock,design,bench,coverage,mutants`, the four-state simulation,
+release 1.1's patched sources (`flow/release_sources.sh`) with `signoff run
+signoff/pteropod_fes_1_1.toml --only lock,design,bench` and their four-state
+simulation, the flow through placement on 8 threads, `signoff run --early` and the
 crossings check on the placed database, and the floorplan, scan and
 spare-cell checks, and ends with a line
 counting the steps that passed and failed. CI calls it from `.ci/run`. From a clean clone
-of commit ae082bb with an empty `HOME` (`NUM_CORES=4`) it gave `9 passed, 0
-failed` in 10 minutes, and from one of commit 2c62ea6 on the replaced machine
-the same in 20 minutes, beside a whole `make signoff`, and from one of commit
-4f984c6 the same in 17 minutes. The commits after ae082bb change records,
-documents and the layout picture only.
+of commit eef31fb with an empty `HOME` (`NUM_CORES=4`) it gave `12 passed, 0
+failed` in 21 minutes, beside release 1.1's sign-off run; the later commits
+change the BIST power run's workload argument, records and documents. Before
+release 1.1's steps (9 steps), clones of ae082bb, 2c62ea6 and 4f984c6 gave
+`9 passed, 0 failed` in 10, 20 and 17 minutes.
 
 ## Build
 
@@ -178,11 +270,13 @@ documents and the layout picture only.
 | `make route-resume` | the route stage taken up again from the database that its first detailed route saved (`flow/route_resume.tcl`), for a run that stopped in its antenna rounds; its routed database is not the one that the stage gives in one session (runs/antenna_rounds.rst) |
 | `make views` | from the final database: the LVS and simulation netlists, the SDC of each mode, SPEF and Liberty for each corner, the LEF abstract and the pinout, each with its check |
 | `make pinout`, `make feed-points` | doc/pinout.rst from a database, checked against the RTL's ports; the IR-drop sources of the sign-off configuration |
-| `make signoff` | the chip rebuilt to its routed database, the ECO rounds, the last round's GDS and views, the whole sign-off, the BIST power run (`scripts/power_bist.sh`) and the project's own checks; `SIGNOFF_ARGS` passes options such as `--record` |
+| `make signoff` | the chip rebuilt to its routed database, the ECO rounds, the last round's GDS and views, the whole sign-off, the BIST power run (`scripts/power_bist.sh`) and the project's own checks (release 1.0), and `make release-signoff` beside them (release 1.1, its output in `build/release_signoff.log`); `SIGNOFF_ARGS` passes options such as `--record` |
 | `make integration-figures INTEGRATION_SOURCE="chip_eco, commit abc1234"` | doc/integration_figures.rst, the run figures of doc/integration.rst, from the output of one whole `make signoff` (`INTEGRATION_SIGNOFF`, `INTEGRATION_VARIANT`, default `FLOW_VARIANT_eco`) |
 | `make check-spares`, `check-decap`, `check-utilization`, `check-clock-tree`, `scan-sim` | the project's own checks on the final database |
 | `make image-routed` | the layout picture from the sealed GDS |
 | `make eco` | the ECO rounds on the final database: each finds its edits from its source's own timing and antenna check (`flow/eco_find.sh`), into `FLOW_VARIANT_eco1` and then `FLOW_VARIANT_eco` (flow/eco.mk) |
+| `make release-signoff` | release 1.1 from release 1.0's final database (`chip_eco`): the patched sources and their synthesis, the ECO (`flow/release_eco.tcl`, `release_eco_route.tcl`, `release_eco_splice.py`, `release_eco_finish.tcl`), its GDS and views, `signoff run signoff/pteropod_fes_1_1.toml`, the BIST power run, four-state and scan shift simulation, the scan, spare-cell, decap, utilization and clock-tree checks, and the layers whose GDS differs from release 1.0's (`build/release_masks.txt`); `make signoff` runs it beside release 1.0's sign-off |
+| `make release-sources`, `release-synth`, `release-eco`, `release-gds`, `release-views`, `release-checks`, `release-bench` | its steps one by one; `make views FLOW_VARIANT=chip_eco` builds release 1.1's views as well (`build/flow/views/chip_1_1`) |
 | `make cases` | tests/cases regenerated from the reference model |
 | `make taps-sweep` | lint and synthesis of a lane at every `TAPS` from 2 to 6 |
 
