@@ -368,3 +368,13 @@ Area is standard cells without fill, in um2.
      - DRC pass; LVS pass (25 of 25); antennas pass
      - 673,830
      - release_1_1
+   * - whole ``make signoff`` of f113eb7 from an empty build folder (release 1.0 rebuilt, then release 1.1)
+     - f113eb7
+     - ``SIGNOFF PASS pteropod_fes`` (29) and ``SIGNOFF PASS pteropod_fes_1_1`` (30; lock not applicable in the clone)
+     - +0.135
+     - 0
+     - +0.044
+     - as the rows above (runs/signoff.csv byte for byte)
+     - DRC pass; LVS pass; antennas pass; spares 186.3 and 195.0 um
+     - 673,830
+     - release_1_1

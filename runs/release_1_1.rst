@@ -179,9 +179,33 @@ committed ``runs/signoff.csv`` gained the 20 rows of ``pteropod_fes_1_1``
 from this run (``record`` was not applicable, having no earlier row); release
 1.0's rows are unchanged.
 
-Not done: the whole ``make signoff`` of one commit from an empty build
-folder, which rebuilds release 1.0 and then release 1.1 (about five to six
-hours on this machine); release 1.1 is therefore not yet signed off as the
-project's definition asks. The splice check compares wire paths, not
+The whole run of commit f113eb7
+--------------------------------
+
+``make signoff NUM_CORES=8 SIGNOFF_ARGS="--record -j 8"`` of a clean clone
+of commit f113eb7 with an empty build folder, 09:15 to 15:00 on this
+machine: release 1.0 rebuilt to ``chip_eco`` and its ECO rounds, then
+``make release-signoff`` beside release 1.0's sign-off.
+
+- ``SIGNOFF PASS pteropod_fes: 29 passed; not applicable: lock, frozen,
+  rebuilt, levels, record``
+- ``SIGNOFF PASS pteropod_fes_1_1: 30 passed; not applicable: lock, rebuilt,
+  levels, record`` (frozen 12 of 12, goals 8 of 8, slack 84 of 84, gatesim
+  24 of 24, lvs 25 of 25, drc 3 of 3; lock is not applicable in a clone
+  with no lock to compare)
+- the 40 figures written to ``runs/signoff.csv`` equal the committed file
+  byte for byte (``git diff`` empty in the clone)
+- release 1.0's scripts: BIST power 72.151 mW, spares 186.3 um (73
+  clusters), check_scan 8 chains, decap, utilization 51.9% and 57.9%, clock
+  tree ``clk`` 2.901 to 3.164 ns, four-state and scan shift simulation: all
+  pass
+- release 1.1's scripts: BIST power 72.151 mW, spares 195.0 um (72 complete
+  clusters, cluster 35 in use), check_scan, decap, utilization, clock tree,
+  four-state and scan shift simulation: all pass; hand-off views in
+  ``build/flow/views/chip_1_1``
+- ``build/release_masks.txt``: the same ten differing layer pairs and areas
+  as above
+
+Release 1.1 is commit f113eb7. The splice check compares wire paths, not
 patches; patches of the other nets come from release 1.0's database
 untouched, and LVS and DRC read the GDS whole.

@@ -11,8 +11,10 @@ level, `pteropod_fes`, in IHP SG13G2 at 120 MHz, with 76 pads and 11 SRAM
 macros. Release 1.0 is signed off: the whole `make signoff` of commit ae082bb
 gave `SIGNOFF PASS`, and release 1.0 is that commit. Release 1.1 is release
 1.0 with one functional change made in metal only from a spare cell: a
-`CTRL` write that sets `run` during memory BIST is refused (see Release 1.1
-below, and its status).
+`CTRL` write that sets `run` during memory BIST is refused. Release 1.1 is
+signed off: the whole `make signoff` of commit f113eb7 from an empty build
+folder gave `SIGNOFF PASS` for both configurations, and release 1.1 is that
+commit (see Release 1.1 below).
 
 ![routed chip](doc/images/routed.png)
 
@@ -68,10 +70,19 @@ metal-only ECO on release 1.0's final database, wired from one spare MUX2
 1.0's RTL, constraints and flow stay as they are; the RTL and bench changes
 are the patches in eco/, applied to a copy in `build/release_1_1`.
 
-The figures are from the ECO built on the database of the clean-clone whole
-run of 2c62ea6 (release 1.0's flow files) and its own sign-off,
-`signoff run --record -j 10 signoff/pteropod_fes_1_1.toml`, at commit
-eef31fb (runs/release_1_1.rst), not from a whole `make signoff`.
+Release 1.1 is commit f113eb7. Its whole `make signoff NUM_CORES=8
+SIGNOFF_ARGS="--record -j 8"`, run from a clean clone with an empty build
+folder (09:15 to 15:00 here), rebuilt release 1.0's `chip_eco` and gave
+`SIGNOFF PASS pteropod_fes: 29 passed; not applicable: lock, frozen,
+rebuilt, levels, record` with release 1.0's figures, then the ECO and
+`SIGNOFF PASS pteropod_fes_1_1: 30 passed; not applicable: lock, rebuilt,
+levels, record` (lock is not applicable in a clone with no lock to compare;
+it passed in the earlier run at eef31fb); every project script passed on
+both databases, and the 40 figures it wrote to runs/signoff.csv equal the
+committed ones byte for byte. The figures below are from the ECO's first
+build at eef31fb (runs/release_1_1.rst) and were read again from that whole
+run: the same csv, BIST power 72.151 mW, spares 195.0 um (72 clusters),
+clock tree and the same ten differing layer pairs.
 
 | Target | Specification | Release 1.1 | Run |
 |---|---|---|---|
@@ -163,11 +174,14 @@ Release 1.1 (runs/release_1_1.rst):
   72.151 mW, four-state and scan shift simulation, scan, spares 195.0 um,
   decap, utilization and clock-tree checks), all passing; its hand-off views
   (`build/flow/views/chip_1_1`)
-- open: the whole `make signoff` of one commit from an empty build folder,
-  which is what signs release 1.1 off (about five to six hours here: release
-  1.0's rebuild, then release 1.1 beside release 1.0's sign-off); until it
-  has run, release 1.1 is a candidate, not a signed-off release, and no
-  commit is named as release 1.1
+- closed: the whole `make signoff NUM_CORES=8 SIGNOFF_ARGS="--record -j 8"`
+  of commit f113eb7 from an empty build folder: `SIGNOFF PASS pteropod_fes`
+  (29 checks, release 1.0's figures, runs/signoff.csv unchanged byte for
+  byte) and `SIGNOFF PASS pteropod_fes_1_1` (30 checks; frozen 12 of 12,
+  goals 8 of 8, gatesim 24 of 24 with the new run on the final netlist), and
+  every project script passing on both databases; release 1.1 is commit
+  f113eb7
+- open for release 1.1: none of its targets
 
 Open for release 1.0: none of the specification's targets. The weaknesses
 below stay listed.
