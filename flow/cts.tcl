@@ -172,6 +172,15 @@ proc update_timing { } {
   sta::find_timing_cmd 1
 }
 
+# Chain cells are created on their tap net's driver, on top of it. Legalized only at the end of the
+# stage, they moved up to tens of microns, and gated groups then arrived up to 0.4 ns from where
+# the rounds had left them (slow skew 0.944 ns at the stage's end against 0.436 ns here). The
+# rounds therefore time legal positions.
+proc legalize_and_time { } {
+  detailed_placement
+  update_timing
+}
+
 # branch balancing
 # Each branch of the planned tree is delayed until the middle of its registers' arrivals meets
 # the latest branch's, by buffers before its root. Only the registers that the tree reaches through
@@ -349,8 +358,13 @@ proc chain_error { key } {
 # arrival it lacks. The delay buffers come in steps of about 0.15 ns, so a chain that swings about
 # its target keeps the best choice it met.
 proc settle_chains { keys tolerance rounds } {
+  foreach key $keys {
+    if { [dict exists $::chains $key best] } {
+      dict unset ::chains $key best
+    }
+  }
   for { set round 0 } { $round < $rounds } { incr round } {
-    update_timing
+    legalize_and_time
     set changed 0
     foreach key $keys {
       set chain [dict get $::chains $key]
@@ -393,7 +407,69 @@ proc settle_chains { keys tolerance rounds } {
       connect_chain $key
     }
   }
-  update_timing
+  legalize_and_time
+}
+
+# The rounds above can leave a chain well off its target: a chain whose best choice was taken on
+# a full tap net moves up to an earlier one, and the others' moves change its tap's load. A last
+# pass keeps every chain on its tap and steps its delay buffers alone (u_output_formatter's entry
+# gates were left 0.35 ns early without it). A chain within half a delay buffer of its target is
+# left alone, since a step would only move it to the other side; a chain that is late with no delay
+# buffer left moves one tap up. Each chain ends on the best choice that the pass met.
+proc trim_chains { keys tolerance rounds } {
+  set half [expr {max($tolerance, $::delay_step / 2)}]
+  set best {}
+  for { set round 0 } { $round <= $rounds } { incr round } {
+    set changed 0
+    foreach key $keys {
+      set chain [dict get $::chains $key]
+      lassign [chain_error $key] measured wanted error
+      set delays [dict get $chain delays]
+      set tap [dict get $chain tap]
+      if { ![dict exists $best $key] || abs($error) < [lindex [dict get $best $key] 0] } {
+        dict set best $key [list [expr {abs($error)}] $tap $delays]
+      }
+      if { abs($error) <= $half || $round == $rounds } {
+        continue
+      }
+      set wanted_delays [expr {$delays - int(round($error / $::delay_step))}]
+      if { $wanted_delays < 0 } {
+        if { $tap >= [llength [dict get $chain candidates]] - 1 } {
+          continue
+        }
+        dict set ::chains $key tap [expr {$tap + 1}]
+        set wanted_delays 0
+      }
+      dict set ::chains $key delays $wanted_delays
+      connect_chain $key
+      incr changed
+    }
+    if { $changed == 0 } {
+      break
+    }
+    legalize_and_time
+  }
+  set restored 0
+  foreach key $keys {
+    lassign [dict get $best $key] error tap delays
+    if { $tap != [dict get $::chains $key tap] || $delays != [dict get $::chains $key delays] } {
+      dict set ::chains $key tap $tap
+      dict set ::chains $key delays $delays
+      connect_chain $key
+      incr restored
+    }
+  }
+  if { $restored > 0 } {
+    legalize_and_time
+  }
+  set worst 0.0
+  foreach key $keys {
+    lassign [chain_error $key] measured wanted error
+    if { abs($error) > abs($worst) } {
+      set worst $error
+    }
+  }
+  puts [format "cts: chains trimmed in %d rounds, %d set back to their best, worst error %.3f ns" $round $restored $worst]
 }
 
 # whether registers drive a memory input, directly or through buffers
@@ -482,6 +558,7 @@ dict for {group root} $::clock_roots {
   }
 }
 settle_chains $cell_keys $gate_tolerance 6
+trim_chains $cell_keys $gate_tolerance 6
 foreach key $cell_keys {
   set chain [dict get $::chains $key]
   lassign [chain_error $key] measured wanted error
@@ -590,33 +667,63 @@ dict for {name iterms} $memory_pins {
   incr index
 }
 settle_chains $memory_keys $offset_tolerance 6
+trim_chains $memory_keys $offset_tolerance 6
 global_connect
 update_timing
-set worst ""
-foreach key $memory_keys {
-  set chain [dict get $::chains $key]
-  lassign [chain_error $key] arrival wanted error
-  set offset [expr {$wanted + [dict get $chain offset] - $arrival}]
-  puts [format "cts: %s clocked by %s, %d levels above its control registers and %d delay buffers, at %.3f ns, offset %.3f ns (target %.3f)" \
-    [dict get $chain cell] [[dict get $chain buffer] getName] [dict get $chain tap] [dict get $chain delays] \
-    $arrival $offset [dict get $chain offset]]
-  if { $worst == "" || $offset < $worst } {
-    set worst $offset
-  }
-}
-puts [format "cts: least memory clock offset %.3f ns" $worst]
+# the procedures below read the keys; this script runs inside a procedure of the flow
+set ::cell_keys $cell_keys
+set ::memory_keys $memory_keys
 
-set sinks {}
-dict for {group root} $::clock_roots {
-  lappend sinks {*}[clock_sinks [[$root findITerm X] getNet]]
+proc report_memory_offsets { } {
+  set worst ""
+  foreach key $::memory_keys {
+    set chain [dict get $::chains $key]
+    lassign [chain_error $key] arrival wanted error
+    set offset [expr {$wanted + [dict get $chain offset] - $arrival}]
+    puts [format "cts: %s clocked by %s, %d levels above its control registers and %d delay buffers, at %.3f ns, offset %.3f ns (target %.3f)" \
+      [dict get $chain cell] [[dict get $chain buffer] getName] [dict get $chain tap] [dict get $chain delays] \
+      $arrival $offset [dict get $chain offset]]
+    if { $worst == "" || $offset < $worst } {
+      set worst $offset
+    }
+  }
+  puts [format "cts: least memory clock offset %.3f ns" $worst]
 }
-lassign [arrival_window $sinks] earliest latest
-puts [format "cts: clk at %d sinks below the roots, memory pins included, %.3f to %.3f ns, skew %.3f ns" \
-  [llength $sinks] $earliest $latest [expr {$latest - $earliest}]]
+
+proc report_tree { step } {
+  update_timing
+  set mouth [[[ord::get_db_block] findInst clkbuf_branch_muxes] findITerm A]
+  set sinks [clock_sinks [$mouth getNet]]
+  lassign [arrival_window $sinks] earliest latest
+  puts [format "cts: %s, clk at %d sinks below the trunk, memory pins included, %.3f to %.3f ns, skew %.3f ns" \
+    $step [llength $sinks] $earliest $latest [expr {$latest - $earliest}]]
+  set worst 0.0
+  set worst_cell none
+  foreach key $::cell_keys {
+    lassign [chain_error $key] measured wanted error
+    if { abs($error) > abs($worst) } {
+      set worst $error
+      set worst_cell [dict get $::chains $key cell]
+    }
+  }
+  puts [format "cts: %s, worst gate chain error %.3f ns (%s)" $step $worst $worst_cell]
+}
+
+report_memory_offsets
+report_tree "tree built"
 
 # setup repair after the tree; hold is repaired in sessions of one corner each (flow/hold.tcl)
 repair_timing_helper -setup
 detailed_placement
+report_tree "after setup repair"
+
+# The repair resizes and buffers cells around the chains, and its legalization moves their cells:
+# the chains are trimmed again on the repaired placement, the gates first, then the memory pins.
+trim_chains $::cell_keys $gate_tolerance 6
+trim_chains $::memory_keys $offset_tolerance 6
+global_connect
+report_memory_offsets
+report_tree "chains trimmed again"
 check_placement -verbose
 estimate_parasitics -placement
 
