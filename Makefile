@@ -127,7 +127,7 @@ PLACE_INPUTS = $(wildcard $(addprefix flow/,pre_global_place.tcl post_global_pla
 CTS_INPUTS = flow/backend_config.mk $(wildcard $(addprefix flow/,pre_cts.tcl cts.tcl hold.tcl memory_inputs.tcl)) \
   scripts/delay_cells.tcl
 ROUTE_INPUTS = $(wildcard $(addprefix flow/,pre_global_route.tcl global_route.tcl decap.tcl antenna.tcl \
-  route_markers.tcl memory_inputs.tcl))
+  antenna_diodes.tcl route_markers.tcl memory_inputs.tcl))
 
 # A stage whose inputs changed in content is cleaned, so that ORFS rebuilds it and every
 # later stage; ORFS alone goes by file times and ignores flow/config.mk.

@@ -1,3 +1,4 @@
+source [file join [file dirname [file normalize [info script]]] antenna_diodes.tcl]
 # The routed database is saved before any repair, so that a failed repair does not cost the route.
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_unrepaired.odb
 
@@ -71,7 +72,7 @@ while { [check_antennas -report_violating_nets -report_file $report] && $round <
   puts "antenna: round $round, [llength [lsort -unique $gates]] gates, $decap_removed decap cells taken out"
 
   # with margin, so that the rerouted nets do not break the rule again in the next round
-  repair_antennas -ratio_margin 30
+  repair_antennas_with_held_nets -ratio_margin 30
   filler_placement -prefix DECAP_ $::env(DECAP_FILL_CELLS)
   global_connect
   check_placement

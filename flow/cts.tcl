@@ -181,6 +181,53 @@ proc legalize_and_time { } {
   update_timing
 }
 
+# gated trees
+# The tree builder takes one buffer, sg13g2_buf_16, for every net it builds, and gave the 77
+# gated nets 1,013 of them (46,000 um2) for 3,314 registers in small regions: each leaf drives at
+# most 8 registers within about 100 um, and each buffer above it two buffers. Those are resized
+# here to sg13g2_buf_4 at the leaves and sg13g2_buf_8 above them, before any timing is read; the
+# tap chains below then place each gated group in time.
+set leaf_master [[ord::get_db] findMaster sg13g2_buf_4]
+set inner_master [[ord::get_db] findMaster sg13g2_buf_8]
+set resized_leaves 0
+set resized_inner 0
+foreach inst [$block getInsts] {
+  if { ![string match sg13g2_slgcp* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set pending [list [[$inst findITerm GCLK] getNet]]
+  while { [llength $pending] > 0 } {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if { $net == "NULL" } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set buffer [$iterm getInst]
+      if { ![$iterm isInputSignal] || [[$buffer getMaster] getName] != "sg13g2_buf_16" } {
+        continue
+      }
+      set output [[$buffer findITerm X] getNet]
+      set leaf 0
+      foreach load [$output getITerms] {
+        if { [$load isInputSignal] && [[[$load getInst] getMaster] isSequential] } {
+          set leaf 1
+        }
+      }
+      if { $leaf } {
+        $buffer swapMaster $leaf_master
+        incr resized_leaves
+      } else {
+        $buffer swapMaster $inner_master
+        incr resized_inner
+        lappend pending $output
+      }
+    }
+  }
+}
+puts "cts: gated trees, $resized_leaves leaf buffers to sg13g2_buf_4 and $resized_inner above them to sg13g2_buf_8"
+update_timing
+
 # branch balancing
 # Each branch of the planned tree is delayed until the middle of its registers' arrivals meets
 # the latest branch's, by buffers before its root. Only the registers that the tree reaches through

@@ -27,7 +27,7 @@ ifneq ($(ECO_ROUND),)
 ECO_BASE := $(patsubst %_eco$(if $(filter %_eco,$(FLOW_VARIANT)),,$(ECO_ROUND)),%,$(FLOW_VARIANT))
 ECO_SOURCE := $(if $(filter 1,$(ECO_ROUND)),$(ECO_BASE),$(ECO_BASE)_eco$(word $(ECO_ROUND),0 1 2 3 4 5 6 7 8))
 ECO_SOURCE_RESULTS := $(RESULTS_ROOT)/$(ECO_SOURCE)
-ECO_INPUTS := flow/eco.mk flow/eco.tcl flow/eco_edits.tcl flow/route_markers.tcl flow/eco_find.sh flow/eco_find.tcl flow/eco_list.tcl \
+ECO_INPUTS := flow/eco.mk flow/eco.tcl flow/eco_edits.tcl flow/route_markers.tcl flow/antenna_diodes.tcl flow/eco_find.sh flow/eco_find.tcl flow/eco_list.tcl \
   flow/layer_rc.tcl $(wildcard constraints/*.sdc)
 ECO_FINAL_FILES := 6_final.odb 6_final.sdc 6_final.v 6_final.def 6_final.spef
 

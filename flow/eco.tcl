@@ -5,6 +5,7 @@ read_db $::env(ECO_INPUT_ODB)
 set block [ord::get_db_block]
 set ::eco_edits [file join [file dirname [file normalize [info script]]] eco_edits.tcl]
 source [file join [file dirname [file normalize [info script]]] route_markers.tcl]
+source [file join [file dirname [file normalize [info script]]] antenna_diodes.tcl]
 file delete -force $::env(REPORTS_DIR)/6_eco_drc.rpt
 
 # constraints, wire estimates and routing layers of the flow
@@ -213,7 +214,7 @@ foreach inst [$block getInsts] {
 }
 set round 0
 while { [check_antennas] && $round < $::env(ECO_ANTENNA_ROUNDS) } {
-  repair_antennas -ratio_margin 20
+  repair_antennas_with_held_nets -ratio_margin 20
   check_placement
   route_detailed $route_args
   incr round

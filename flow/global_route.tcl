@@ -59,8 +59,18 @@ for { set round 1 } { $round <= 4 } { incr round } {
   }
   global_connect
   detailed_placement
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_hold_round_$round.rpt
   puts "global_route: hold round $round, [llength $pins] endpoints"
+}
+# An incremental session reroutes only the nets it touched and keeps every other route, and it can
+# end with a global cell over capacity: on commit 2770364 the first round left one overflow of 1 in
+# channel S, which 30 further iterations did not clear (GRT-0116). Once the rounds are done, one
+# full route with the stage's settings gives every net its route again; with overflow left, it
+# fails the stage. The antenna repair below then works on these routes.
+if { $hold_cells > 0 } {
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_after_hold.rpt
+  estimate_parasitics -global_routing
 }
 utl::metric_int "globalroute__design__instance__count__hold_route" $hold_cells
 puts "global_route: $hold_cells delay cells for hold after the repair"
@@ -70,7 +80,8 @@ report_worst_slack -min
 # Routes from the detailed router run longer than the global route's, and diodes can be placed
 # only now, before decap fills the rows. With a margin of 20, 35 nets still broke the rule after
 # detailed routing, and each of the three repair rounds that followed took 24 minutes.
-repair_antennas -ratio_margin 50 -iterations 5
+source [file join [file dirname [file normalize [info script]]] antenna_diodes.tcl]
+repair_antennas_with_held_nets -ratio_margin 50 -iterations 5
 check_placement
 
 # congestion maps of the core and of the spine, from the global route
