@@ -9,6 +9,7 @@ KLAYOUT ?= klayout
 PDK_ROOT ?= /opt/pdk
 
 .PHONY: cts route route-resume final gds views checks check-spares check-decap check-utilization check-clock-tree \
+  check-delay-cells \
   check-clock-tree-cts
 
 # clock tree, then routing: each stage reads the database that the one before it saved
@@ -89,13 +90,17 @@ $(RESULTS)/pteropod_fes.gds: $(RESULTS)/6_final.gds flow/finish_gds.py flow/fill
 include flow/views.mk
 
 # the project's own checks of targets that sign-off does not measure
-checks: check-spares check-decap check-utilization check-clock-tree
+checks: check-spares check-decap check-utilization check-clock-tree check-delay-cells
 
 check-spares: $(RESULTS)/6_final.odb
 	ODB=$< $(OPENROAD) -no_init -exit scripts/check_spares.tcl
 
 check-decap: $(RESULTS)/6_final.odb
 	ODB=$< $(OPENROAD) -no_init -exit scripts/check_decap.tcl
+
+# release 1.2's target: at most 900 hold delay cells at the bank and table inputs
+check-delay-cells: $(RESULTS)/6_final.odb
+	ODB=$< $(OPENROAD) -no_init -exit scripts/check_delay_cells.tcl
 
 check-utilization: $(RESULTS)/6_final.odb
 	SYNTH_ODB=$(RESULTS)/1_synth.odb ODB=$< $(OPENROAD) -no_init -exit scripts/check_utilization.tcl

@@ -30,7 +30,10 @@ export SLEW_MARGIN = 30
 export CAP_MARGIN = 30
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route.tcl
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+# The flow's own antenna repair at this stage is left out (an empty count skips it): it stops on the
+# reset trees' dont_touch nets (ODB-0373 on a net of the clock control's reset tree, tree stage of
+# commit 8d1f72c). flow/global_route.tcl repairs instead, with those nets released for it.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
 
 # detailed route
 # Decap fills the rows before the router runs (flow/decap.tcl). Plain fill cells take whatever

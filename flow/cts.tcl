@@ -215,8 +215,18 @@ foreach inst [$block getInsts] {
         }
       }
       if { $leaf } {
-        $buffer swapMaster $leaf_master
-        incr resized_leaves
+        # a leaf whose registers spread wider than 250 um keeps a stronger buffer: sg13g2_buf_4
+        # gave 0.18 ns of clock-pin slew at the typical corner over 777 um, against the limit
+        # of 0.15 ns, and at most 0.12 ns below 250 um
+        set box [$output getTermBBox]
+        set span [expr {double([$box xMax] - [$box xMin] + [$box yMax] - [$box yMin]) / [$block getDbUnitsPerMicron]}]
+        if { $span <= 250 } {
+          $buffer swapMaster $leaf_master
+          incr resized_leaves
+        } else {
+          $buffer swapMaster $inner_master
+          incr resized_inner
+        }
       } else {
         $buffer swapMaster $inner_master
         incr resized_inner
@@ -225,7 +235,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "cts: gated trees, $resized_leaves leaf buffers to sg13g2_buf_4 and $resized_inner above them to sg13g2_buf_8"
+puts "cts: gated trees, $resized_leaves leaf buffers to sg13g2_buf_4, $resized_inner above them or spread wider to sg13g2_buf_8"
 update_timing
 
 # branch balancing
@@ -348,6 +358,32 @@ proc connect_chain { key } {
   $input connect $net
   dict set ::chains $key delay_cells $cells
   dict set ::chains $key tap $tap
+  if { [string match cell_* $key] } {
+    size_chain_buffer $buffer
+  }
+}
+
+# A gate's chain buffer stands at its tap and drives the wire to the gate, up to 1.3 mm. As a
+# sg13g2_buf_4 throughout, it left the gates' clock pins up to 0.38 ns of slew at the typical
+# corner, against the limit of 0.15 ns (tree stage of commit 8d1f72c; 0.20 ns at 800 um, 0.12 ns
+# below 250 um). It is sized by the distance to its farthest load. Stronger buffers on all 70 tap
+# nets, or a repeater beside each gate, loaded the tree or delayed the far gates: the ungated
+# registers then came up to 0.25 ns later, or the bank read-data gates 0.38 ns late.
+proc size_chain_buffer { buffer } {
+  set output [[$buffer findITerm X] getNet]
+  lassign [$buffer getLocation] buffer_x buffer_y
+  set far 0
+  foreach iterm [$output getITerms] {
+    if { [$iterm isInputSignal] } {
+      lassign [[$iterm getInst] getLocation] x y
+      set far [expr {max($far, abs($x - $buffer_x) + abs($y - $buffer_y))}]
+    }
+  }
+  set far [expr {double($far) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set name [expr {$far > 500 ? "sg13g2_buf_16" : ($far > 250 ? "sg13g2_buf_8" : "sg13g2_buf_4")}]
+  if { [[$buffer getMaster] getName] != $name } {
+    $buffer swapMaster [[ord::get_db] findMaster $name]
+  }
 }
 
 # a net that can take a chain's first cell, or holds it already
@@ -481,7 +517,8 @@ proc trim_chains { keys tolerance rounds } {
       }
       set wanted_delays [expr {$delays - int(round($error / $::delay_step))}]
       if { $wanted_delays < 0 } {
-        if { $tap >= [llength [dict get $chain candidates]] - 1 } {
+        if { $tap >= [llength [dict get $chain candidates]] - 1 || \
+             ![has_room [lindex [dict get $chain candidates] [expr {$tap + 1}]]] } {
           continue
         }
         dict set ::chains $key tap [expr {$tap + 1}]
@@ -517,6 +554,94 @@ proc trim_chains { keys tolerance rounds } {
     }
   }
   puts [format "cts: chains trimmed in %d rounds, %d set back to their best, worst error %.3f ns" $round $restored $worst]
+}
+
+# Fanout of the clock nets
+# Liberty's fanout limit of 8 holds on clock nets too. Two kinds of net broke it at the tree stage
+# of commit 8d1f72c: the trunk's end, on which 22 tap chains had found no room lower down (28
+# loads), and the root net of the largest gated tree (u_lane_a.u_line_gate), to which the tree
+# builder hung its 32 leaf-level buffers directly. The loads of such a net, but for the planned
+# branch and balancing buffers, are split by position into groups of at most 8, each behind a
+# sg13g2_buf_8 at its centre; a chain whose first cell moved takes the new net as its tap. The
+# chains are trimmed again afterwards.
+proc split_clock_fanout { } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_8]
+  set split 0
+  foreach net [$block getNets] {
+    if { [$net getSigType] != "CLOCK" } {
+      continue
+    }
+    # a net whose groups are still too many for it is split again, its new buffers in groups
+    for { set pass 0 } { 1 } { incr pass } {
+      set loads {}
+      set kept 0
+      foreach iterm [$net getITerms] {
+        if { ![$iterm isInputSignal] } {
+          continue
+        }
+        if { [regexp {^clkbuf_(branch|balance|root)_} [[$iterm getInst] getName]] } {
+          incr kept
+        } else {
+          lassign [[$iterm getInst] getLocation] x y
+          lappend loads [list $iterm $x $y]
+        }
+      }
+      if { $kept + [llength $loads] <= 8 } {
+        break
+      }
+      if { $kept >= 8 || $pass == 4 } {
+        error "cts: [$net getName] has $kept planned loads and [llength $loads] others after $pass splits"
+      }
+      set groups [expr {int(ceil([llength $loads] / 8.0))}]
+      # groups of neighbours: loads sorted along the longer side of their box
+      set xs [lmap load $loads {lindex $load 1}]
+      set ys [lmap load $loads {lindex $load 2}]
+      set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+      set loads [lsort -integer -index $index $loads]
+      set size [expr {int(ceil([llength $loads] / double($groups)))}]
+      for { set group 0 } { $group < $groups } { incr group } {
+        set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+        if { [llength $members] == 0 } {
+          continue
+        }
+        set name clkbuf_split_[incr ::split_count]
+        set buffer [odb::dbInst_create $block $master $name]
+        set output [odb::dbNet_create $block ${name}_net]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $output
+        set sum_x 0
+        set sum_y 0
+        set moved {}
+        foreach member $members {
+          lassign $member iterm x y
+          $iterm disconnect
+          $iterm connect $output
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+          lappend moved [[$iterm getInst] getName]
+        }
+        $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+        $buffer setPlacementStatus PLACED
+        # chains whose first cell moved tap the new net from now on
+        dict for {key chain} $::chains {
+          set first [dict get $chain buffer]
+          if { [llength [dict get $chain delay_cells]] > 0 } {
+            set first [lindex [dict get $chain delay_cells] 0]
+          }
+          if { [$first getName] in $moved } {
+            set candidates [dict get $chain candidates]
+            dict set ::chains $key candidates [lreplace $candidates [dict get $chain tap] [dict get $chain tap] $output]
+          }
+        }
+      }
+      puts "cts: [$net getName], [expr {$kept + [llength $loads]}] loads, split into $groups groups"
+      incr split
+    }
+  }
+  return $split
 }
 
 # whether registers drive a memory input, directly or through buffers
@@ -756,6 +881,12 @@ proc report_tree { step } {
   puts [format "cts: %s, worst gate chain error %.3f ns (%s)" $step $worst $worst_cell]
 }
 
+set ::split_count 0
+if { [split_clock_fanout] > 0 } {
+  legalize_and_time
+  trim_chains $::cell_keys $gate_tolerance 6
+  trim_chains $::memory_keys $offset_tolerance 6
+}
 report_memory_offsets
 report_tree "tree built"
 
@@ -768,6 +899,14 @@ report_tree "after setup repair"
 # the chains are trimmed again on the repaired placement, the gates first, then the memory pins.
 trim_chains $::cell_keys $gate_tolerance 6
 trim_chains $::memory_keys $offset_tolerance 6
+for { set pass 0 } { [split_clock_fanout] > 0 } { incr pass } {
+  if { $pass == 3 } {
+    error "cts: a clock net is still above the fanout limit after three splits"
+  }
+  legalize_and_time
+  trim_chains $::cell_keys $gate_tolerance 6
+  trim_chains $::memory_keys $offset_tolerance 6
+}
 global_connect
 report_memory_offsets
 report_tree "chains trimmed again"
