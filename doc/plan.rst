@@ -363,6 +363,19 @@ against the tester's inputs at the pads in shift and capture. At the tree
 stage the slow corner sees 0.4 ns for the pad, 0.9 ns for the trunk and 1.8 to
 2.0 ns for a branch and its tree, 2.77 to 3.30 ns against the 3.5 ns cap.
 
+The tree builder takes one buffer, ``sg13g2_buf_16``, for every tree; the
+gated trees' buffers are resized after it, ``sg13g2_buf_4`` at leaves whose
+registers lie within 250 um and ``sg13g2_buf_8`` elsewhere. The chains are
+timed on legal positions: the design is legalized before each round of timing,
+and a last pass keeps each chain on its tap and steps its delay buffers alone.
+A chain's buffer is sized by the wire to its gate (``sg13g2_buf_4`` up to
+250 um, ``sg13g2_buf_8`` to 500 um, ``sg13g2_buf_16`` beyond), for the 0.15 ns
+clock-pin slew at the typical corner, and a clock net with more than eight
+loads has its loads, but for the planned branch buffers, split by position
+behind ``sg13g2_buf_8`` repeaters, for the Liberty fanout limit. The chains
+are settled again after the setup repair (runs/clock_schedule.rst, Tap chains
+on legal positions, gated trees, fanout and slew).
+
 Power
 ~~~~~
 

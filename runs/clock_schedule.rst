@@ -223,15 +223,133 @@ driver and are moved by legalization, which is the likely cause and was not
 confirmed. The slow hold session leaves 15 endpoints under 0.1 ns, worst
 -0.158 ns.
 
+Tap chains on legal positions, gated trees, fanout and slew
+----------------------------------------------------------
+
+Runs of ``make cts`` with eight threads on one placement (``make place`` with
+eight threads; the placement inputs are the same at every commit below), then
+``make check-clock-tree-cts`` and, where named, the global-route stage. Figures
+are placement estimates.
+
+The drift after the tree script was read first. With the chain cells legalized
+before each round of timing (an uncommitted trial of ``flow/cts.tcl``), slow
+skew after the stage fell from 0.944 to 0.567 ns (2.659 to 3.226 ns), and the
+arrivals of all 4,533 sinks were the same on the databases after the tree
+script, after each hold session and at the stage's end: the hold sessions move
+no clock sink, and the 0.4 ns of drift was legalization. The earliest sinks
+were then the output formatter's entry gates, 0.35 ns early: the rounds keep
+each chain's best choice, and a choice restored on a full tap net moves to an
+earlier one. Commit 2770364 adds a last pass that keeps every chain on its tap
+and steps its delay buffers alone, and leaves a chain within half a delay
+buffer of its target.
+
+That tree (2770364) then failed three checks that the stage had not measured:
+the global route stage stopped (GRT-0116: the first hold round, 106 delay
+cells, left one global cell over capacity by 1 in channel S, which 30 more
+iterations did not clear; and then ODB-0373, an antenna diode asked for on the
+reset tree's dont_touch ``rst_n_core``); three clock nets stood above
+Liberty's fanout limit of 8, which sign-off's ``electrical`` check applies to
+clocks (the trunk's end with 27 loads, on which the tap chains that found no
+room lower down had landed, and the root nets of the two largest gated trees,
+to which the tree builder hung 32 buffers); and 23 clock pins, all of them
+gates', had more than the 0.15 ns of slew at the typical corner that sign-off's
+``clocks`` check allows (0.375 ns at most, from a ``sg13g2_buf_4`` at the tap
+driving up to 1.3 mm of wire). And its standard cells, 665,881 um2 after the
+stage, were above the area goal before routing: the tree builder uses
+``sg13g2_buf_16`` alone and put 1,013 of them on the 77 gated trees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - slow ``clk`` (ns)
+     - fast skew (ns)
+     - cells after the stage (um2)
+     - delay cells: bank, table, all
+     - outcome
+   * - 2770364
+     - 2.764 to 3.227, skew 0.462
+     - 0.251
+     - 634,757 before hold, 665,881
+     - 1,096, 259, 1,906
+     - fanout and clock-pin slew as above
+   * - trial: tree builder on ``sg13g2_buf_8`` alone
+     - 2.865 to 3.363, 0.498
+     - 0.212
+     - 635,664
+     - 1,121, 302, 1,928
+     - insertion too close to the 3.5 ns limit before routing
+   * - trial: ``sg13g2_buf_8``, leaves ``sg13g2_buf_4``
+     - 2.941 to 3.393, 0.452
+     - 0.191
+     - 633,316
+     - 1,151, 294, 1,918
+     - the same
+   * - trial: buffer list ``buf_4 buf_8 buf_16``
+     - 2.750 to 3.223, 0.472
+     - not read
+     - no saving (1,254 ``buf_16``)
+     - not read
+     - dropped
+   * - 8d1f72c: gated trees resized after the builder (``buf_4`` leaves, ``buf_8`` above)
+     - 2.763 to 3.231, 0.468
+     - 0.250
+     - 606,333 before hold, 636,836
+     - 1,093, 267, 1,868
+     - the same fanout; 36 clock pins above 0.15 ns; global route stopped in the flow's own antenna repair (ODB-0373 on a reset tree net)
+   * - trial: chain buffers ``buf_16``, a ``buf_8`` beside each gate
+     - latest 3.375
+     - not read
+     - not read
+     - not read
+     - the 70 larger inputs on the tap nets made the ungated registers up to 0.25 ns later
+   * - trial: chain buffers ``buf_4``, a ``buf_8`` beside each gate, fanout split
+     - 2.727 to 3.386, 0.659
+     - not read
+     - not read
+     - not read
+     - the bank read-data gates, on the trunk's end with no delay buffer left, 0.38 ns late
+   * - 864159f: fanout split, chain buffer sized by its wire, leaves over 250 um on ``buf_8``
+     - 2.864 to 3.325, 0.460
+     - 0.261
+     - 608,343 before hold, 641,574
+     - 1,124, 301, 2,035
+     - no clock net above a fanout of 8; worst clock-pin slew at the typical corner 0.150 ns
+
+Two calls of the tree builder in one session, one for the gated nets on small
+buffers and one for the rest, stop in the second call (CTS-0065), which keeps
+the first call's buffers. The two trials on ``sg13g2_buf_8`` were dropped for
+their insertion delay: release 1.0's tree grew by 0.115 ns of insertion and
+0.089 ns of skew from the tree stage to the routed database
+(runs/whole_89204a7.rst).
+
+At 864159f the memory clock offsets are 0.171 to 0.343 ns slow and 0.088 to
+0.152 ns fast. The worst clock-pin slew, 0.150 ns, is at
+``u_output_formatter.out_data[15]`` on the ``clk_div2`` tree, a builder's
+``sg13g2_buf_16`` over 819 um. The slow hold session leaves endpoints under
+0.1 ns (worst -0.06 ns) to the global-route stage's per-pin step, as in
+release 1.0, and its setup slack is +0.18 ns. The global-route stage on the
+tree of 2770364 with the fixes of 8d1f72c ended with no overflow, 107 delay
+cells from the per-pin step and no antenna violation, the repair having
+released 311 dont_touch nets for its diodes.
+
 Open
 ----
 
-- Slow skew 0.634 ns with the wrappers' gates, 0.960 ns with all 62; the
-  offset floor does not see the ``out_clock`` register.
-- Delay cells at the bank and table inputs: 1,268 and 1,619 against 900.
-- The slow hold session leaves -0.568 ns on 6 endpoints (RSZ-0064), the
-  pattern of the shared pad net in runs/whole_chip.rst.
-- The estimate error was measured on release 1.1's tree, not on this one.
+- The hold delay cells at the bank and table inputs, 1,425 at the tree stage of
+  864159f, against the target of 900 (``make check-delay-cells`` fails). Three
+  attempts were made: the memory clock offset by query from the ungated tree,
+  the 0.10 ns launch lead of the gates at the memory inputs, and the memory
+  inputs' own repair margin of 0.05 ns. The best was 1,088, on the 62 gates of
+  commit 4b8b581. The skew limit caps the offset, and the fast corner gets half
+  of it, since it is built from buffers.
+- Insertion at the slow corner is 3.325 ns at the tree stage against the limit
+  of 3.5 ns; the chain buffers sized for slew load the tree more than the
+  ``sg13g2_buf_4`` did (3.231 ns).
+- The hold estimate's error at the memory inputs was measured on release
+  1.1's tree, not on this one.
+- Earlier open items of this record (the skew of the 62-gate tree, the slow
+  hold session's -0.568 ns) are superseded by the rows above.
 
 Clock tree through the gates
 ============================

@@ -438,3 +438,33 @@ Area is standard cells without fill, in um2.
      - not run
      - 565,821 placed; 632,063 after the tree
      - clock_schedule
+   * - release 1.2, tap chains on legal positions and trimmed
+     - 2770364
+     - tree and hold; clk 2.764 to 3.227 ns, skew 0.462 ns slow; global route with the fixes of 8d1f72c
+     - +0.18 slow, estimate
+     - not read
+     - -0.06 slow (12 endpoints under 0.1), +0.050 fast
+     - 0 after the full route of the hold step
+     - not run
+     - 565,821 placed; 665,881 after the tree
+     - clock_schedule
+   * - release 1.2, gated trees resized
+     - 8d1f72c
+     - tree and hold; clk 2.763 to 3.231 ns, skew 0.468 ns slow
+     - +0.18 slow, estimate
+     - not read
+     - -0.06 slow, +0.050 fast
+     - global route stopped (ODB-0373)
+     - not run
+     - 636,836 after the tree
+     - clock_schedule
+   * - release 1.2, clock fanout split, chain buffers sized
+     - 864159f
+     - tree and hold; clk 2.864 to 3.325 ns, skew 0.460 ns slow
+     - +0.18 slow, estimate
+     - not read
+     - -0.06 slow, +0.050 fast
+     - see the whole run
+     - not run
+     - 641,574 after the tree
+     - clock_schedule
