@@ -335,6 +335,10 @@ if { $corner == "slow" && $mode == "func" && $::env(EDITS) == "" } {
     if { [regexp {^Net: (\S+)} $line -> net_name] } {
       continue
     } elseif { [regexp {^\s+Pin:\s+(\S+)} $line -> pin_name] } {
+      # The report escapes a bus index (out_data\[2\]); timing names it plainly, as the edit list
+      # does for every other pin, and get_pins found no pin by the escaped name (STA-0363 in the
+      # first ECO round of the whole run of commit 864159f).
+      set pin_name [string map [list "\\\[" "\[" "\\\]" "\]"] $pin_name]
       continue
     } elseif { [string match *VIOLATED* $line] && ![info exists seen($net_name,$pin_name)] } {
       set seen($net_name,$pin_name) 1

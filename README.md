@@ -63,8 +63,8 @@ placed database, and the floorplan, scan and spare-cell checks, and ends with
 a line counting the steps that passed and failed. CI calls it from `.ci/run`.
 It also runs the formal equivalence proofs of `tests/formal`, the clock gate
 groups of the synthesized netlist and the reset slew check. From a clean clone
-of commit 6184ad1 with an empty `HOME` it gave `19 passed, 0 failed` in 18
-minutes on eight threads.
+of commit 6458e66 with an empty `HOME` it gave `19 passed, 0 failed` in 14
+minutes with `NUM_CORES=4`.
 
 ## Build
 
@@ -75,7 +75,8 @@ minutes on eight threads.
 | `make eco` | the ECO rounds on the final database, found by query (flow/eco.mk) |
 | `make signoff` | the chip rebuilt to its routed database, the ECO rounds, GDS and views, the whole sign-off, the BIST power run and the project's own checks; `SIGNOFF_ARGS` passes options such as `--record` |
 | `make views` | the hand-off views of the final database, each with its check |
-| `make check-spares`, `check-decap`, `check-utilization`, `check-clock-tree`, `scan-sim` | the project's own checks on the final database |
+| `make check-spares`, `check-decap`, `check-utilization`, `check-clock-tree`, `check-delay-cells`, `scan-sim` | the project's own checks on the final database |
+| `make check-clock-tree-cts`, `check-reset-slew`, `gate-distance` | the clock tree, reset slew and gate distances on the tree stage's or placed database |
 | `make pinout`, `feed-points`, `integration-figures`, `image-routed` | generated documents and figures from a database or a whole run |
 | `make cases`, `taps-sweep` | test cases from the reference model; a lane at every `TAPS` from 2 to 6 |
 
