@@ -364,8 +364,9 @@ stage the slow corner sees 0.4 ns for the pad, 0.9 ns for the trunk and 1.8 to
 2.0 ns for a branch and its tree, 2.77 to 3.30 ns against the 3.5 ns cap.
 
 The tree builder takes one buffer, ``sg13g2_buf_16``, for every tree; the
-gated trees' buffers are resized after it, ``sg13g2_buf_4`` at leaves whose
-registers lie within 250 um and ``sg13g2_buf_8`` elsewhere. The chains are
+gated trees' buffers are resized after it: ``sg13g2_buf_4`` at leaves whose
+registers lie within 200 um, ``sg13g2_buf_8`` at leaves up to 300 um and
+above the leaves, and the builder's ``sg13g2_buf_16`` at wider leaves. The chains are
 timed on legal positions: the design is legalized before each round of timing,
 and a last pass keeps each chain on its tap and steps its delay buffers alone.
 A chain's buffer is sized by the wire to its gate (``sg13g2_buf_4`` up to

@@ -215,15 +215,17 @@ foreach inst [$block getInsts] {
         }
       }
       if { $leaf } {
-        # a leaf whose registers spread wider than 250 um keeps a stronger buffer: sg13g2_buf_4
-        # gave 0.18 ns of clock-pin slew at the typical corner over 777 um, against the limit
-        # of 0.15 ns, and at most 0.12 ns below 250 um
+        # A leaf whose registers spread wide keeps a stronger buffer. By placement estimates a
+        # sg13g2_buf_4 gave 0.18 ns of clock-pin slew at the typical corner over 777 um, against
+        # the limit of 0.15 ns, and at most 0.12 ns below 250 um; extracted, a sg13g2_buf_8 over
+        # 342 um gave 0.165 ns (sign-off of the whole run of 864159f). So sg13g2_buf_4 up to
+        # 200 um, sg13g2_buf_8 up to 300 um, and the builder's sg13g2_buf_16 beyond.
         set box [$output getTermBBox]
         set span [expr {double([$box xMax] - [$box xMin] + [$box yMax] - [$box yMin]) / [$block getDbUnitsPerMicron]}]
-        if { $span <= 250 } {
+        if { $span <= 200 } {
           $buffer swapMaster $leaf_master
           incr resized_leaves
-        } else {
+        } elseif { $span <= 300 } {
           $buffer swapMaster $inner_master
           incr resized_inner
         }
@@ -235,7 +237,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "cts: gated trees, $resized_leaves leaf buffers to sg13g2_buf_4, $resized_inner above them or spread wider to sg13g2_buf_8"
+puts "cts: gated trees, $resized_leaves leaf buffers to sg13g2_buf_4, $resized_inner above them or spread wider to sg13g2_buf_8, the widest leaves left on sg13g2_buf_16"
 update_timing
 
 # branch balancing
