@@ -468,3 +468,13 @@ Area is standard cells without fill, in um2.
      - not run
      - 641,574 after the tree
      - clock_schedule
+   * - release 1.2 candidate, whole ``make signoff`` (taken up again at 4fbd47f after the first ECO round's query stopped)
+     - 864159f
+     - sign-off of ``chip_eco``: 26 passed; failed parasitics, clocks, electrical
+     - +0.214 slow (shift, capture), +0.259 (func, mbist)
+     - 0
+     - +0.040
+     - 0
+     - pass
+     - 653,090
+     - whole_864159f

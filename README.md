@@ -12,7 +12,8 @@ macros.
 
 Releases 1.0 and 1.1 are signed off. Release 1.2, a new mask set with clock
 gates, a planned bank clock offset, a registered read conflict and a reset
-tree on release 1.1's function, is being built on main and is not signed off.
+tree on release 1.1's function, is built on main and is not signed off: its
+whole run meets the three goals and fails three sign-off checks (below).
 
 ![routed chip](doc/images/routed.png)
 
@@ -28,7 +29,7 @@ south side.
 |---|---|---|---|---|
 | 1.0 | ae082bb | first tape-out | `git checkout ae082bb && make signoff NUM_CORES=8 SIGNOFF_ARGS="--record -j 8"` | `SIGNOFF PASS pteropod_fes: 29 passed; not applicable: lock, frozen, rebuilt, levels, record` |
 | 1.1 | f113eb7 | a `CTRL` write that sets `run` during memory BIST is refused; metal-only ECO from a spare cell | `git checkout f113eb7 && make signoff NUM_CORES=8 SIGNOFF_ARGS="--record -j 8"` (release 1.0, then release 1.1 from its database; 1.1's lines in `build/release_signoff.log`) | `SIGNOFF PASS pteropod_fes_1_1: 30 passed; not applicable: lock, rebuilt, levels, record` |
-| 1.2 | not yet | clock gates, bank clock offset, registered read conflict, reset tree; release 1.1's function | `make signoff NUM_CORES=8 SIGNOFF_ARGS="--record -j 8"` on main | not yet run |
+| 1.2 | not yet (candidate 864159f) | clock gates, bank clock offset, registered read conflict, reset tree; release 1.1's function | `make signoff NUM_CORES=8 SIGNOFF_ARGS="--record -j 8"` on main | candidate: `SIGNOFF FAIL pteropod_fes (not signed off): 26 passed; failed: parasitics, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, record` |
 
 Both signed-off lines are from a whole run of commit f113eb7 in a clean clone
 with an empty build folder (lock is not applicable in a clone without the
@@ -41,14 +42,19 @@ every run in runs/index.rst.
 Every target of the specification stays as in release 1.0 (runs/release_1_0.rst).
 Release 1.2 adds these.
 
-| Figure | Release 1.0 | Release 1.2 target | Release 1.2 measured |
+| Figure | Release 1.0 | Release 1.2 target | Release 1.2 candidate (864159f) |
 |---|---|---|---|
-| power at the peak workload (`power_mw`, typical) | 104.7 mW | 95.0 mW at most | not yet run |
-| standard-cell area (`cell_area_um2`) | 673,830 um2 | 660,000 um2 at most | not yet run |
-| worst setup slack, slow corner, every mode | +0.136 ns | +0.136 ns at least | not yet run |
-| delay cells at the bank and table inputs | 1,584 | 900 at most | not yet run |
-| slew at reset pins, slow corner | 0.74 ns | 0.5 ns at most | not yet run |
-| memory BIST power | 72.2 mW | reported, below the workload's | not yet run |
+| power at the peak workload (`power_mw`, typical) | 104.7 mW | 95.0 mW at most | 78.9 mW, met |
+| standard-cell area (`cell_area_um2`) | 673,830 um2 | 660,000 um2 at most | 653,090 um2, met |
+| worst setup slack, slow corner, every mode | +0.136 ns | +0.136 ns at least | +0.214 ns, met |
+| delay cells at the bank and table inputs | 1,584 | 900 at most | 1,422, missed |
+| slew at reset pins, slow corner | 0.74 ns | 0.5 ns at most | 0.302 ns extracted, met |
+| memory BIST power | 72.2 mW | reported, below the workload's | 45.5 mW (release 1.0: 72.2), met |
+
+The measured column is the whole run of commit 864159f, taken up again at
+4fbd47f after its first ECO round stopped (runs/whole_864159f.rst, which also
+compares power by group with release 1.0). Its sign-off passed `goals` (6 of
+6), DRC, LVS, `slack`, `power`, `ir`, `gatesim` and 19 more checks.
 
 ## Test
 
@@ -94,48 +100,62 @@ off.
 
 ## Open and weaknesses
 
-Release 1.2 is not signed off. Closed on main: release 1.1's function folded
-into the RTL and specification; the 77 clock gates (3,314 of 4,931 registers,
-doc/plan.rst, Release 1.2), with the bench passing 12 of 12 runs, coverage
-99.1% of lines and 97.7% of branches, mutants 26 of 30 and 18 of 20, and
-formal equivalence of every gated unit against its earlier form
-(`tests/formal`; the lane's proof is an induction only, since its bounded
-check from reset does not finish); the review findings R11 to R14 (doc/design_review.rst); the
-reset trees (0.302 ns worst reset slew on the placed database,
-runs/reset_tree.rst); CI through placement.
+Release 1.2 is not signed off. Its whole run (commit 864159f, taken up again
+at 4fbd47f after its first ECO round's query stopped on an escaped pin name)
+met the three goals and gave `SIGNOFF FAIL` on three checks, each on one net
+or leaf (runs/whole_864159f.rst):
+
+- `clocks`: four registers of `u_calibration.u_accumulator` see 0.165 ns of
+  clock-pin slew at the typical corner (limit 0.15) behind a `sg13g2_buf_8`
+  leaf whose registers lie 342 um apart. Commit 18dbb0e keeps the tree
+  builder's `sg13g2_buf_16` on leaves wider than 300 um; not yet run.
+- `electrical`: the accumulator's `A_DOUT[6]` drives 111.9 fF routed, against
+  the macro pin's 64 fF; its route runs round the table strip. Needs an ECO
+  buffer at the pin, found from extracted capacitance (not yet written).
+- `parasitics`: the spare cluster's tie net `spare_56_low_1` extracts in two
+  pieces, though LVS passes; needs a reroute of that net (not yet written).
+
+Closed on main: release 1.1's function folded into the RTL and specification;
+the 77 clock gates (3,314 of 4,931 registers, doc/plan.rst, Release 1.2), with
+the bench passing 12 of 12 runs, coverage 99.1% of lines and 97.7% of
+branches, mutants 26 of 30 and 18 of 20, and formal equivalence of every gated
+unit against its earlier form (`tests/formal`; the lane's proof is an
+induction only, since its bounded check from reset does not finish); the
+review findings R11 to R14 (doc/design_review.rst); the reset trees; the clock
+tree through the gates, with every macro clock pin on the ungated tree
+(runs/clock_schedule.rst); CI through placement.
 
 Open for release 1.2:
 
-- The clock tree through the gates. The gates stand 14.9 um on average (50.3 um
-  at most) from their registers. At the tree stage of commit 6184ad1 the slow
-  `clk` skew over all sinks is 0.944 ns against 0.6, with the latest sink at
-  3.382 ns. One gate's tap chain missed its target, and gated groups move by
-  up to 0.4 ns after the tree script (runs/clock_schedule.rst). The bank and
-  table inputs took 1,331 delay cells against the 900 target (release 1.0:
-  1,584), with memory offsets of 0.230 to 0.324 ns slow and 0.096 to 0.152 ns
-  fast. Standard cells stand at 565,821 um2 after placement (release 1.0:
-  588,141) and 632,063 um2 after the tree before hold repair (release 1.0:
-  631,172). Nothing has been routed, so the goals on power, area and setup
-  slack are unmeasured.
-- Gate-level simulation passes on the synthesized and placed netlists (24 of
-  24) and `equiv`, `rtl`, `structure` and `size` pass on the placed database
-  (runs/clock_gates.rst); the final netlist's simulation and every layout check
-  wait for the whole `make signoff` of release 1.2.
+- Hold delay cells at the bank and table inputs: 1,422 against the target of
+  900 (`make check-delay-cells` fails). Three attempts (the memory clock
+  offset, the gates' launch lead at the memory inputs, the memory inputs' own
+  repair margin) reached 1,088 at best, on an earlier 62-gate netlist; the
+  skew limit caps the offset, and the fast corner gets half of it
+  (runs/clock_schedule.rst).
 - Six mutant survivors stand in signoff/pending with the test each needs; the
   bench is locked in this release.
+- No whole `make signoff` from an empty build folder has run uninterrupted
+  on one commit of release 1.2.
 
 Weaknesses:
 
 - The bench runs `test=bist` as the first part of `test=bist,then=run_in_bist`,
-  since the sign-off command takes twelve runs at most (signoff/pending).
+  since the sign-off command takes twelve runs at most (signoff/pending; tried
+  again with version 1.6d: "bench/runs: 13 runs (at most 12)").
 - The hold repair at the memory inputs rests on an estimate error measured on
-  release 1.1's tree, whose worst pin (-0.055 ns) lies beyond the 0.05 ns margin.
+  release 1.1's tree.
+- The routed slow `clk` skew is 0.559 ns against the 0.6 ns limit (0.460 ns at
+  the tree stage), and the memory clock offset falls to 0.107 ns at one macro.
 - The reset slew check reads 1.070 ns on release 1.0's final database with its
   extracted parasitics, where the release 1.0 reports gave 0.74 ns; the
   difference was not traced (runs/reset_tree.rst).
 - `flow/hold.tcl` keeps the memory inputs out of the first hold repair with a
   `set_false_path -hold` that it removes before their own repair; the mode
   constraints carry no such exception.
+- The global-route stage routes every net again after its hold rounds, since
+  an incremental session left an overflow; the antenna repairs release the
+  reset trees' dont_touch nets for their diodes.
 - A soft reset during a calibration update can leave one element without its
   update (stated in doc/interface.rst).
 - The route stage's antenna rounds leave a net or two to the first ECO round
