@@ -168,7 +168,7 @@ Pilot sign-off of chip_eco1
 ``signoff run signoff/pteropod_fes.toml -D
 results=build/flow/results/ihp-sg13g2/pteropod_fes/chip_eco1`` with its own
 output folder, 6 jobs, on ``make FLOW_VARIANT=chip_eco1 gds`` in the clone of
-3045394 (no ``../shared/lock`` there, so ``lock`` reads N/A):
+3045394 (no locked limits beside that clone, so ``lock`` reads N/A):
 
 .. code-block:: text
 
