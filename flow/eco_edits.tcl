@@ -165,6 +165,69 @@ namespace eval eco {
     note "$cell at ($x, $y) drives [llength $loads] loads of $net_name"
   }
 
+  # A buffer at a driver pin that takes over every load of its net, for a driver over its
+  # capacitance limit: the pin then drives the buffer's input alone, and the buffer the wire. The
+  # pin and the loads are named as the timer names them; the buffer starts at the pin, and the
+  # legalizer moves it into a free place.
+  proc buffer_driver { pin cell loads } {
+    variable serial
+    set iterm [find_iterm $pin]
+    set net [$iterm getNet]
+    if { $net == "NULL" || ![$iterm isOutputSignal] } {
+      error "eco: $pin drives no net"
+    }
+    if { [llength [$net getBTerms]] > 0 } {
+      error "eco: $pin drives a port"
+    }
+    set count 0
+    foreach other [$net getITerms] {
+      if { $other != $iterm && [$other isInputSignal] } {
+        incr count
+      }
+    }
+    if { $count != [llength $loads] } {
+      error "eco: [$net getName] has $count loads, not the [llength $loads] given for $pin"
+    }
+    foreach load $loads {
+      if { [[find_iterm $load] getNet] != $net } {
+        error "eco: $load is not on the net of $pin"
+      }
+    }
+    lassign [$iterm getAvgXY] found x y
+    if { !$found } {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    mark $net
+    insert_buffer -buffer_cell $cell -net [get_nets -of_objects [get_pins $pin]] -load_pins [get_pins $loads] \
+      -location $location -buffer_name eco_buffer_[incr serial] -net_name eco_buffer_net
+    set new [[find_iterm [lindex $loads 0]] getNet]
+    if { $new == $net || [[driver $new] getName] != "eco_buffer_$serial" } {
+      error "eco: no $cell at $pin"
+    }
+    $new setSigType [$net getSigType]
+    mark $net
+    mark $new
+    note "$cell at $pin (${location} um) takes its $count loads"
+  }
+
+  # A net routed again as it stands, for a route that extraction reads in pieces: its wires are
+  # taken out, and the ECO stage routes it with the edits' nets.
+  proc reroute { net_name } {
+    set net [[block] findNet $net_name]
+    if { $net == "NULL" } {
+      set net [[block] findNet [string map {[ \\[ ] \\]} $net_name]]
+    }
+    if { $net == "NULL" } {
+      error "eco: no net $net_name"
+    }
+    if { [$net isSpecial] || [$net getWire] == "NULL" } {
+      error "eco: $net_name is a supply net or has no wires"
+    }
+    mark $net
+    note "reroute $net_name"
+  }
+
   # Another master of the cell's footprint in its place, larger for setup. The cell stays where it
   # is; the ECO's legalizer moves it if it no longer fits there.
   proc resize { name master_name } {

@@ -363,6 +363,231 @@ if { $corner == "slow" && $mode == "func" && $::env(EDITS) == "" } {
   puts "eco_find: $violations antenna nets"
 }
 
+# Output pins over their capacitance limit, once a database, with the capacitance extracted at the
+# slow corner, against 90% of the limit so that sign-off's extraction keeps within it:
+#   capacitance PIN LOAD LIMIT SLACK STATE LOADS
+# LOAD and LIMIT in pF, SLACK the setup slack at the pin (ns), STATE free or why the net takes no
+# buffer (clock, dont_touch, port), LOADS the pins that it drives. The limits are read from the
+# Liberty text: the macros' Liberty gives A_DOUT's limit as the string "6.4e-14", in farads under a
+# unit of pF, which the timer takes as 6.4e-14 pF, so a value under 1e-6 is read as farads. Sign-off
+# read u_calibration.u_accumulator.u_macro/A_DOUT[6] at 111.9 fF against 64 fF on the whole run of
+# commit 864159f, on a route round the table strip. The pads are left out: their pad pins drive the
+# board.
+proc capacitance_limits { libs } {
+  set limits {}
+  foreach lib $libs {
+    set file [open $lib]
+    set cell {}
+    set pin {}
+    foreach line [split [read $file] \n] {
+      if { [regexp {^\s*cell\s*\(\s*"?([^")\s]+)} $line -> cell] } {
+        set pin {}
+      } elseif { [regexp {^\s*(?:pin|bus)\s*\(\s*"?([^")\s]+)} $line -> pin] } {
+      } elseif { [regexp {^\s*max_capacitance\s*:\s*"?([^";\s]+)"?\s*;} $line -> value] } {
+        if { $cell == {} || $pin == {} || ![string is double -strict $value] } {
+          error "eco_find: max_capacitance outside a pin or not a number in $lib: $line"
+        }
+        if { $value < 1e-6 } {
+          set value [expr {$value * 1e12}]
+        }
+        dict set limits $cell $pin $value
+      }
+    }
+    close $file
+  }
+  if { [dict size $limits] == 0 } {
+    error "eco_find: no max_capacitance in $libs"
+  }
+  return $limits
+}
+
+if { $corner == "slow" && $mode == "func" && $::env(EDITS) == "" } {
+  set limits [capacitance_limits $libs]
+  set checked 0
+  set over 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if { ![dict exists $limits $master] || [[$inst getMaster] isPad] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set db_net [$iterm getNet]
+      if { ![$iterm isOutputSignal] || $db_net == "NULL" || [$db_net isSpecial] } {
+        continue
+      }
+      set port [[$iterm getMTerm] getName]
+      regsub {\[[0-9]+\]$} $port {} bus
+      if { [dict exists $limits $master $port] } {
+        set limit [dict get $limits $master $port]
+      } elseif { [dict exists $limits $master $bus] } {
+        set limit [dict get $limits $master $bus]
+      } else {
+        continue
+      }
+      set pin [get_pins -quiet [$inst getName]/$port]
+      if { [llength $pin] != 1 } {
+        error "eco_find: the timer has no pin [$inst getName]/$port"
+      }
+      set net [get_nets -of_objects $pin]
+      incr checked
+      # the timer gives farads
+      set load [expr {[$net capacitance [sta::cmd_scene] max] * 1e12}]
+      if { $load <= 0.9 * $limit } {
+        continue
+      }
+      incr over
+      if { [llength [$db_net getBTerms]] > 0 } {
+        set state port
+      } elseif { [sta::is_clock $pin] || [$db_net getSigType] == "CLOCK" } {
+        set state clock
+      } elseif { [$db_net isDoNotTouch] } {
+        set state dont_touch
+      } else {
+        set state free
+      }
+      set loads [lmap other [get_pins -of_objects $net -filter "direction == input"] { get_full_name $other }]
+      puts $findings [join [list capacitance [get_full_name $pin] [format %.5f $load] [format %.5f $limit] \
+        [get_property $pin slack_max] $state $loads] \t]
+    }
+  }
+  if { $checked == 0 } {
+    error "eco_find: no output pin with a capacitance limit"
+  }
+  puts "eco_find: $over of $checked output pins over 90% of their capacitance limit"
+}
+
+# Clock buffers whose register, clock gate or macro clock pins see more than 0.18 ns of slew at the
+# slow corner, once a database, with the next larger master of their footprint:
+#   clock_slew INSTANCE MASTER LARGER SLEW SINK STATE
+# Sign-off limits the clock pins' slew to 0.15 ns at the typical corner. On the whole run of commit
+# 864159f the slow corner read 1.27 to 1.64 times the typical slew at the clock pins, and the one
+# leaf over the limit (0.165 ns typical, a sg13g2_buf_8 whose route ran round the table strip) read
+# 0.218 ns slow; 0.18 ns is 1.2 times the limit.
+if { $corner == "slow" && $mode == "func" && $::env(EDITS) == "" } {
+  set count 0
+  set over 0
+  foreach cell [get_cells *] {
+    if { ![string match sg13g2_buf_* [get_property $cell ref_name]] } {
+      continue
+    }
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    set db_net [[sta::sta_to_db_pin $output] getNet]
+    if { $db_net == "NULL" || [$db_net getSigType] != "CLOCK" } {
+      continue
+    }
+    incr count
+    set worst 0
+    set sink {}
+    foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+      # the clock pins of registers, clock gates and macros; the tree's own buffers are left out
+      set sink_master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+      if { ![$sink_master isSequential] && ![$sink_master isBlock]
+           && ![string match sg13g2_*lgcp* [$sink_master getName]] } {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if { [string is double -strict $slew] && $slew > $worst } {
+        set worst $slew
+        set sink [get_full_name $pin]
+      }
+    }
+    if { $worst <= 0.18 } {
+      continue
+    }
+    incr over
+    set name [get_full_name $cell]
+    set master [get_property $cell ref_name]
+    set next_master [lindex [larger_masters $master] 0]
+    set state [expr {[[eco::find_inst $name] isDoNotTouch] ? "dont_touch" : ($next_master == {} ? "largest" : "free")}]
+    puts $findings [join [list clock_slew $name $master $next_master $worst $sink $state] \t]
+  }
+  if { $count == 0 } {
+    error "eco_find: no clock buffer found"
+  }
+  puts "eco_find: $over of $count clock buffers drive sinks over 0.18 ns of slew"
+}
+
+# Nets whose extraction is in pieces, once a database: a net whose pins are not all joined by the
+# resistors of its SPEF entry, though every one is in it. On the whole run of commit 864159f the tie
+# net spare_56_low_1 came out so, in the flow's extraction as in sign-off's: a route that ended on
+# another's end without a joint in the wire, with its mux select pin on a piece of its own.
+#   split NET PINS
+proc split_nets { spef } {
+  set file [open $spef]
+  set names {}
+  set split {}
+  set nets 0
+  set state none
+  while { [gets $file line] >= 0 } {
+    switch -regexp -matchvar match -- $line {
+      {^\*NAME_MAP} { set state map }
+      {^\*D_NET (\S+)} {
+        set net [string range [lindex $match 1] 1 end]
+        set state conn
+        set pins {}
+        array unset parent
+        incr nets
+      }
+      {^\*CONN} { set state conn }
+      {^\*CAP} { set state cap }
+      {^\*RES} { set state res }
+      {^\*END} {
+        set roots {}
+        foreach pin $pins {
+          set node $pin
+          while { [info exists parent($node)] && $parent($node) != $node } {
+            set node $parent($node)
+          }
+          dict set roots $node 1
+        }
+        if { [dict size $roots] > 1 } {
+          lappend split $net $pins
+        }
+        set state none
+      }
+      {^\*[A-Z][A-Z_]+( |$)} { set state none }
+      default {
+        if { $state == "map" && [regexp {^\*(\d+) (\S+)} $line -> id name] } {
+          dict set names $id $name
+        } elseif { $state == "conn" && [regexp {^\*[IP] (\S+)} $line -> pin] } {
+          lappend pins $pin
+        } elseif { $state == "res" && [regexp {^\d+ (\S+) (\S+) } $line -> a b] } {
+          foreach node [list $a $b] {
+            if { ![info exists parent($node)] } {
+              set parent($node) $node
+            }
+          }
+          while { $parent($a) != $a } { set a $parent($a) }
+          while { $parent($b) != $b } { set b $parent($b) }
+          if { $a != $b } {
+            set parent($a) $b
+          }
+        }
+      }
+    }
+  }
+  close $file
+  if { $nets == 0 } {
+    error "eco_find: no net in $spef"
+  }
+  set found {}
+  foreach {id pins} $split {
+    if { ![dict exists $names $id] } {
+      error "eco_find: net *$id of $spef is not in its name map"
+    }
+    lappend found [dict get $names $id] $pins
+  }
+  return [list $nets $found]
+}
+
+if { $corner == "slow" && $mode == "func" && $::env(EDITS) == "" } {
+  lassign [split_nets $::env(SPEF)] nets found
+  foreach {net pins} $found {
+    puts $findings "split\t$net\t$pins"
+  }
+  puts "eco_find: [expr {[llength $found] / 2}] of $nets extracted nets in pieces"
+}
+
 # early and late delay of each delay cell, put in memory in front of some register data pins
 if { $::env(EDITS) == "" } {
   set samples {}

@@ -216,6 +216,9 @@ set setup {}
 set misses {}
 set delays {}
 set antennas {}
+set capacitances {}
+set splits {}
+set clock_slews {}
 read_hold $sessions hold nets starts setup misses
 foreach session $sessions {
   lassign $session mode corner lines
@@ -233,6 +236,20 @@ foreach session $sessions {
       }
       antenna {
         lappend antennas [lrange $fields 1 end]
+      }
+      capacitance {
+        check_fields $line $mode $corner 7 {2 3}
+        lappend capacitances [lrange $fields 1 end]
+      }
+      clock_slew {
+        check_fields $line $mode $corner 7 {4}
+        lappend clock_slews [lrange $fields 1 end]
+      }
+      split {
+        if { [llength $fields] != 3 } {
+          error "eco_list: split line in $mode $corner has [llength $fields] fields, not 3: $line"
+        }
+        lappend splits [lrange $fields 1 end]
       }
     }
   }
@@ -402,6 +419,55 @@ foreach antenna $antennas {
     }
     puts "eco::delay_pins [list [list $pin]] sg13g2_buf_16"
   }
+  incr edits
+}
+
+# capacitance
+# A driver over its capacitance limit gets a buffer at its pin that takes over its loads, so that it
+# drives the buffer's input alone. The nets that take no buffer stay open.
+if { [llength $capacitances] > 0 } {
+  puts "\n# capacitance, extracted at the slow corner, against 90% of the limit"
+}
+foreach capacitance $capacitances {
+  lassign $capacitance pin load limit slack state loads
+  set text [format "%s drives %.1f fF (limit %.1f fF) into %d loads; setup %s ns at slow in func" \
+    $pin [expr {$load * 1000}] [expr {$limit * 1000}] [llength $loads] $slack]
+  if { $state != "free" } {
+    puts "# open: capacitance $text, a $state net"
+    continue
+  } elseif { [llength $loads] == 0 } {
+    puts "# open: capacitance $text, a net without loads"
+    continue
+  }
+  puts "# $text"
+  puts "eco::buffer_driver [list $pin] sg13g2_buf_4 [list $loads]"
+  incr edits
+}
+
+# clock buffers whose sinks see too much slew, the next larger master
+if { [llength $clock_slews] > 0 } {
+  puts "\n# clock slew over 0.18 ns at the slow corner"
+}
+foreach clock_slew $clock_slews {
+  lassign $clock_slew cell master larger slew sink state
+  set text [format "%s (%s) gives %s %.3f ns of slew" $cell $master $sink $slew]
+  if { $state != "free" } {
+    puts "# open: clock slew $text, $state"
+    continue
+  }
+  puts "# $text"
+  puts "eco::resize [list $cell] $larger"
+  incr edits
+}
+
+# nets whose extraction is in pieces, routed again
+if { [llength $splits] > 0 } {
+  puts "\n# nets extracted in pieces, routed again"
+}
+foreach split $splits {
+  lassign $split net pins
+  puts "# $net, [llength $pins] pins not all joined"
+  puts "eco::reroute [list $net]"
   incr edits
 }
 
