@@ -201,14 +201,32 @@ namespace eval eco {
     mark $net
     insert_buffer -buffer_cell $cell -net [get_nets -of_objects [get_pins $pin]] -load_pins [get_pins $loads] \
       -location $location -buffer_name eco_buffer_[incr serial] -net_name eco_buffer_net
+    # With one load the resizer puts the buffer in front of that pin and ignores -net (RSZ-0069),
+    # which gives the same netlist; the buffer may then take a name of its own.
     set new [[find_iterm [lindex $loads 0]] getNet]
-    if { $new == $net || [[driver $new] getName] != "eco_buffer_$serial" } {
+    set buffer [driver $new]
+    if { $new == $net || [[$buffer getMaster] getName] != $cell } {
       error "eco: no $cell at $pin"
     }
+    foreach load $loads {
+      if { [[find_iterm $load] getNet] != $new } {
+        error "eco: $load is not behind the $cell at $pin"
+      }
+    }
+    set others {}
+    foreach other [$net getITerms] {
+      if { $other != $iterm } {
+        lappend others [$other getInst]
+      }
+    }
+    if { [llength $others] != 1 || [lindex $others 0] != $buffer } {
+      error "eco: $pin drives more than the $cell"
+    }
+    $buffer setLocation [ord::microns_to_dbu [lindex $location 0]] [ord::microns_to_dbu [lindex $location 1]]
     $new setSigType [$net getSigType]
     mark $net
     mark $new
-    note "$cell at $pin (${location} um) takes its $count loads"
+    note "[$buffer getName] ($cell) at $pin (${location} um) takes its $count loads"
   }
 
   # A net routed again as it stands, for a route that extraction reads in pieces: its wires are
