@@ -227,6 +227,11 @@ if { ![design_is_routed] } {
   error "eco: the design has unrouted nets"
 }
 
+# Wires where four path ends meet at one point lose a branch in extraction (flow/eco_edits.tcl,
+# eco::crossed_paths); the routed wires of every net are read for them, and each such point is
+# written as one path through it.
+eco::rejoin_all
+
 # fill and supplies
 # The placer's view of the rows is read again first: without antenna rounds it still lacks the decap
 # placed above, and the fill then overlaps it (DPL-0033, seen on the second ECO round).

@@ -246,6 +246,197 @@ namespace eval eco {
     note "reroute $net_name"
   }
 
+  # The paths of a net's wire as the router wrote them, each {LAYER TYPE ITEMS} with items
+  # {P x y}, {E x y ext}, {T tech_via}, {V via} or {R dx1 dy1 dx2 dy2}. A wire with junctions, terms
+  # or rules is not one the router wrote, and is refused.
+  proc wire_paths { wire } {
+    set ops {PATH JUNCTION SHORT VWIRE POINT POINT_EXT VIA TECH_VIA RECT ITERM BTERM RULE END_DECODE}
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set paths {}
+    set path {}
+    while { 1 } {
+      set op [lindex $ops [$decoder next]]
+      switch $op {
+        END_DECODE {
+          break
+        }
+        PATH {
+          if { $path != {} } {
+            lappend paths $path
+          }
+          set path [list [$decoder getLayer] [$decoder getWireType] {}]
+          continue
+        }
+        POINT {
+          set item [list P {*}[$decoder getPoint]]
+        }
+        POINT_EXT {
+          set item [list E {*}[$decoder getPoint_ext]]
+        }
+        TECH_VIA {
+          set item [list T [$decoder getTechVia]]
+        }
+        VIA {
+          set item [list V [$decoder getVia]]
+        }
+        RECT {
+          # the decoder gives a rectangle's offsets only by reference; they follow its opcode
+          set index [$decoder getJunctionId]
+          set item [list R {*}[lmap offset {0 1 2 3} { $wire getData [expr {$index + $offset}] }]]
+        }
+        default {
+          error "eco: the wire holds a $op, which the edit does not rewrite"
+        }
+      }
+      if { $path == {} } {
+        error "eco: the wire starts without a path"
+      }
+      lset path 2 [linsert [lindex $path 2] end $item]
+    }
+    if { $path != {} } {
+      lappend paths $path
+    }
+    return $paths
+  }
+
+  proc encode_paths { net paths } {
+    odb::dbWire_destroy [$net getWire]
+    set wire [odb::dbWire_create $net]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $wire
+    foreach path $paths {
+      lassign $path layer type items
+      $encoder newPath $layer $type
+      foreach item $items {
+        switch [lindex $item 0] {
+          P { $encoder addPoint {*}[lrange $item 1 2] }
+          E { $encoder addPoint {*}[lrange $item 1 3] }
+          T { $encoder addTechVia [lindex $item 1] }
+          V { $encoder addVia [lindex $item 1] }
+          R { $encoder addRect {*}[lrange $item 1 4] }
+        }
+      }
+    }
+    $encoder end
+  }
+
+  # A wire in which four path ends meet at one point of one layer. The extraction orders a wire
+  # from its pins before it reads it, and at such a point it left a branch out: on the whole run of
+  # commit 864159f the tie net spare_56_low_1 came out in two pieces, in the flow's extraction and in
+  # sign-off's, with its mux select pin alone on one; LVS passed, and a second route of the net gave
+  # the same wires. Of the ends at such a point, two that run on in one line on plain two-point paths
+  # become one path through it; the shapes stay as they were. crossed_paths gives the paths so
+  # merged and their number, 0 where the wire has no such point.
+  proc crossed_paths { paths } {
+    set merged 0
+    while { 1 } {
+      # ends of plain two-point paths by layer and point: {index end} with end 0 or 1
+      set ends {}
+      set count {}
+      set index 0
+      foreach path $paths {
+        lassign $path layer type items
+        set points {}
+        foreach item $items {
+          if { [lindex $item 0] == "P" } {
+            lappend points [lrange $item 1 2]
+          }
+        }
+        if { [llength $points] >= 2 } {
+          foreach end {0 1} point [list [lindex $points 0] [lindex $points end]] {
+            set key [list [$layer getName] $point]
+            dict incr count $key
+            if { [llength $items] == 2 } {
+              dict lappend ends $key [list $index $end]
+            }
+          }
+        }
+        incr index
+      }
+      set pair {}
+      dict for {key number} $count {
+        if { $number < 4 || ![dict exists $ends $key] } {
+          continue
+        }
+        lassign [lindex $key 1] x y
+        foreach first [dict get $ends $key] {
+          foreach second [dict get $ends $key] {
+            lassign $first a a_end
+            lassign $second b b_end
+            if { $a >= $b || [lindex $paths $a 1] != [lindex $paths $b 1] } {
+              continue
+            }
+            lassign [lrange [lindex $paths $a 2 [expr {1 - $a_end}]] 1 2] ax ay
+            lassign [lrange [lindex $paths $b 2 [expr {1 - $b_end}]] 1 2] bx by
+            if { ($ax == $x && $bx == $x && ($ay - $y) * ($by - $y) < 0)
+                 || ($ay == $y && $by == $y && ($ax - $x) * ($bx - $x) < 0) } {
+              set pair [list $a $b [list P $ax $ay] [list P $x $y] [list P $bx $by]]
+              break
+            }
+          }
+          if { $pair != {} } {
+            break
+          }
+        }
+        if { $pair != {} } {
+          break
+        }
+      }
+      if { $pair == {} } {
+        return [list $paths $merged]
+      }
+      lassign $pair a b a_far point b_far
+      set path [list [lindex $paths $a 0] [lindex $paths $a 1] [list $a_far $point $b_far]]
+      set paths [lreplace [lreplace $paths $b $b] $a $a $path]
+      incr merged
+    }
+  }
+
+  proc find_net { net_name } {
+    set net [[block] findNet $net_name]
+    if { $net == "NULL" } {
+      set net [[block] findNet [string map {[ \\[ ] \\]} $net_name]]
+    }
+    if { $net == "NULL" || [$net getWire] == "NULL" } {
+      error "eco: no routed net $net_name"
+    }
+    return $net
+  }
+
+  # the number of points where four path ends meet in a routed net's wire, as crossed_paths finds them
+  proc crossings { net } {
+    if { [$net isSpecial] || [$net getWire] == "NULL" || [catch { wire_paths [$net getWire] } paths] } {
+      return 0
+    }
+    return [lindex [crossed_paths $paths] 1]
+  }
+
+  # the edit, for a net that the query found in pieces
+  proc rejoin { net_name } {
+    set net [find_net $net_name]
+    lassign [crossed_paths [wire_paths [$net getWire]]] paths merged
+    if { $merged == 0 } {
+      error "eco: $net_name has no point where four path ends meet in line"
+    }
+    encode_paths $net $paths
+    note "rejoin $net_name: $merged points where four path ends meet, two of them made one path"
+  }
+
+  # every routed net's wire, after the ECO's route; gives the nets changed
+  proc rejoin_all {} {
+    set nets {}
+    foreach net [[block] getNets] {
+      if { [crossings $net] > 0 } {
+        lassign [crossed_paths [wire_paths [$net getWire]]] paths merged
+        encode_paths $net $paths
+        lappend nets [$net getName]
+      }
+    }
+    note "rejoin: [llength $nets] wires where four path ends met at a point, made one path: $nets"
+    return $nets
+  }
+
   # Another master of the cell's footprint in its place, larger for setup. The cell stays where it
   # is; the ECO's legalizer moves it if it no longer fits there.
   proc resize { name master_name } {

@@ -509,9 +509,11 @@ if { $corner == "slow" && $mode == "func" && $::env(EDITS) == "" } {
 
 # Nets whose extraction is in pieces, once a database: a net whose pins are not all joined by the
 # resistors of its SPEF entry, though every one is in it. On the whole run of commit 864159f the tie
-# net spare_56_low_1 came out so, in the flow's extraction as in sign-off's: a route that ended on
-# another's end without a joint in the wire, with its mux select pin on a piece of its own.
-#   split NET PINS
+# net spare_56_low_1 came out so, in the flow's extraction as in sign-off's, with its mux select pin
+# on a piece of its own: four path ends met at one point of its wire.
+#   split NET PINS CAUSE
+# CAUSE is crossing where the wire has a point at which four path ends meet, which eco::rejoin
+# writes as one path through it, and unknown otherwise.
 proc split_nets { spef } {
   set file [open $spef]
   set names {}
@@ -583,7 +585,9 @@ proc split_nets { spef } {
 if { $corner == "slow" && $mode == "func" && $::env(EDITS) == "" } {
   lassign [split_nets $::env(SPEF)] nets found
   foreach {net pins} $found {
-    puts $findings "split\t$net\t$pins"
+    # whether a point where four path ends meet explains it (flow/eco_edits.tcl)
+    set cause [expr {[eco::crossings [eco::find_net $net]] > 0 ? "crossing" : "unknown"}]
+    puts $findings "split\t$net\t$pins\t$cause"
   }
   puts "eco_find: [expr {[llength $found] / 2}] of $nets extracted nets in pieces"
 }

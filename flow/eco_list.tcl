@@ -246,8 +246,8 @@ foreach session $sessions {
         lappend clock_slews [lrange $fields 1 end]
       }
       split {
-        if { [llength $fields] != 3 } {
-          error "eco_list: split line in $mode $corner has [llength $fields] fields, not 3: $line"
+        if { [llength $fields] != 4 || [lindex $fields 3] ni {crossing unknown} } {
+          error "eco_list: split line in $mode $corner is not NET PINS CAUSE: $line"
         }
         lappend splits [lrange $fields 1 end]
       }
@@ -460,14 +460,20 @@ foreach clock_slew $clock_slews {
   incr edits
 }
 
-# nets whose extraction is in pieces, routed again
+# Nets whose extraction is in pieces: a wire with a point where four path ends meet is rejoined,
+# any other is routed again. A second route gave spare_56_low_1 the same wires, and the same pieces.
 if { [llength $splits] > 0 } {
-  puts "\n# nets extracted in pieces, routed again"
+  puts "\n# nets extracted in pieces"
 }
 foreach split $splits {
-  lassign $split net pins
-  puts "# $net, [llength $pins] pins not all joined"
-  puts "eco::reroute [list $net]"
+  lassign $split net pins cause
+  if { $cause == "crossing" } {
+    puts "# $net, [llength $pins] pins not all joined, at a point where four path ends meet"
+    puts "eco::rejoin [list $net]"
+  } else {
+    puts "# $net, [llength $pins] pins not all joined, cause unknown: routed again"
+    puts "eco::reroute [list $net]"
+  }
   incr edits
 }
 
