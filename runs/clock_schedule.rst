@@ -337,7 +337,8 @@ Open
 ----
 
 - The hold delay cells at the bank and table inputs, 1,425 at the tree stage of
-  864159f, against the target of 900 (``make check-delay-cells`` fails). Three
+  864159f, against the target of 900, listed in signoff/pending as
+  ``delay-cells`` (``make check-delay-cells`` reports it as OPEN). Three
   attempts were made: the memory clock offset by query from the ungated tree,
   the 0.10 ns launch lead of the gates at the memory inputs, and the memory
   inputs' own repair margin of 0.05 ns. The best was 1,088, on the 62 gates of

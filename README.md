@@ -47,7 +47,7 @@ Release 1.2 adds these.
 | power at the peak workload (`power_mw`, typical) | 104.7 mW | 95.0 mW at most | 78.9 mW, met |
 | standard-cell area (`cell_area_um2`) | 673,830 um2 | 660,000 um2 at most | 653,090 um2, met |
 | worst setup slack, slow corner, every mode | +0.136 ns | +0.136 ns at least | +0.214 ns, met |
-| delay cells at the bank and table inputs | 1,584 | 900 at most | 1,422, missed |
+| delay cells at the bank and table inputs | 1,584 | 900 at most | 1,422, missed (listed in signoff/pending) |
 | slew at reset pins, slow corner | 0.74 ns | 0.5 ns at most | 0.302 ns extracted, met |
 | memory BIST power | 72.2 mW | reported, below the workload's | 45.5 mW (release 1.0: 72.2), met |
 
@@ -100,20 +100,28 @@ off.
 
 ## Open and weaknesses
 
-Release 1.2 is not signed off. Its whole run (commit 864159f, taken up again
-at 4fbd47f after its first ECO round's query stopped on an escaped pin name)
-met the three goals and gave `SIGNOFF FAIL` on three checks, each on one net
-or leaf (runs/whole_864159f.rst):
+Release 1.2 is not signed off yet. Its last finished whole run (commit
+864159f, taken up again at 4fbd47f after its first ECO round's query stopped
+on an escaped pin name) met the three goals and gave `SIGNOFF FAIL` on three
+checks, each on one net or leaf (runs/whole_864159f.rst). The ECO query now
+finds and mends each kind (runs/eco_query.rst, "Capacitance, clock slew and
+wires in pieces"); on a test round from that run's final database
+`electrical` and `clocks` passed:
 
-- `clocks`: four registers of `u_calibration.u_accumulator` see 0.165 ns of
+- `clocks`: four registers of `u_calibration.u_accumulator` saw 0.165 ns of
   clock-pin slew at the typical corner (limit 0.15) behind a `sg13g2_buf_8`
-  leaf whose registers lie 342 um apart. Commit 18dbb0e keeps the tree
-  builder's `sg13g2_buf_16` on leaves wider than 300 um; not yet run.
-- `electrical`: the accumulator's `A_DOUT[6]` drives 111.9 fF routed, against
-  the macro pin's 64 fF; its route runs round the table strip. Needs an ECO
-  buffer at the pin, found from extracted capacitance (not yet written).
-- `parasitics`: the spare cluster's tie net `spare_56_low_1` extracts in two
-  pieces, though LVS passes; needs a reroute of that net (not yet written).
+  leaf routed round the table strip. Leaves wider than 300 um now keep
+  `sg13g2_buf_16` (commit 18dbb0e), and the ECO takes a clock buffer whose
+  sinks see over 0.18 ns at the slow corner to its next larger master.
+- `electrical`: the accumulator's `A_DOUT[6]` drove 111.9 fF routed, against
+  the macro pin's 64 fF. The ECO puts a buffer at any pin over 90% of its
+  Liberty limit, with the macros' limit read from the Liberty text (the
+  timer reads it as 6.4e-14 pF).
+- `parasitics`: the tie net `spare_56_low_1` extracted in two pieces, though
+  LVS passed: four path ends met at one point of its wire, and the
+  extraction's ordering of the wire left one branch out; a second route gave
+  the same wires. The ECO writes two of those ends as one path through the
+  point, for every net, after each of its routes.
 
 Closed on main: release 1.1's function folded into the RTL and specification;
 the 77 clock gates (3,314 of 4,931 registers, doc/plan.rst, Release 1.2), with
@@ -128,11 +136,12 @@ tree through the gates, with every macro clock pin on the ungated tree
 Open for release 1.2:
 
 - Hold delay cells at the bank and table inputs: 1,422 against the target of
-  900 (`make check-delay-cells` fails). Three attempts (the memory clock
-  offset, the gates' launch lead at the memory inputs, the memory inputs' own
-  repair margin) reached 1,088 at best, on an earlier 62-gate netlist; the
-  skew limit caps the offset, and the fast corner gets half of it
-  (runs/clock_schedule.rst).
+  900, a goal missed after three attempts and listed in signoff/pending
+  (`delay-cells`), so `make check-delay-cells` reports it as OPEN, a listed
+  miss. The attempts (the memory clock offset, the gates' launch lead at the
+  memory inputs, the memory inputs' own repair margin) reached 1,088 at best,
+  on an earlier 62-gate netlist; the skew limit caps the offset, and the fast
+  corner gets half of it (runs/clock_schedule.rst).
 - Six mutant survivors stand in signoff/pending with the test each needs; the
   bench is locked in this release.
 - No whole `make signoff` from an empty build folder has run uninterrupted
