@@ -85,13 +85,18 @@ The three misses, as read on the database:
 - ``parasitics``: in the slow SPEF the tie net ``spare_56_low_1`` (a spare
   cluster's ``sg13g2_tielo`` to its flops and its mux's ``S``) is two pieces:
   the mux pin's node has no resistor to the rest. LVS passes, so the pieces
-  join in the layout, most likely through the pin's own shape, which the
-  extractor does not see. Planned fix: reroute that net in an ECO round.
+  join in the layout. The cause, found afterwards on this database: four path
+  ends of the wire meet at one point on Metal2, and the extraction's ordering
+  of the wire leaves the branch to the mux pin out there; a second route gave
+  the same wires. The ECO now rewrites two of the ends as one path through
+  the point (runs/eco_query.rst, "Capacitance, clock slew and wires in
+  pieces").
 - ``electrical``: ``A_DOUT[6]`` of the accumulator drives one ``sg13g2_buf_4``
   (``wire9967``) 223 um away by its pins, but 112 fF once routed, against the
   macro pin's 64 fF; the route runs round the table strip. The global-route
-  repair kept it under its 70% margin by estimate. Planned fix: an ECO buffer
-  at the pin, found from the extracted capacitance.
+  repair kept it under its 70% margin by estimate; the timer reads the
+  macros' limit as 6.4e-14 pF, since their Liberty writes it in farads. The
+  ECO now puts a buffer at the pin, found from the extracted capacitance.
 - ``clocks``: four registers of ``u_calibration.u_accumulator`` behind the leaf
   ``clkbuf_4_13__f_clk_gated_28``, a ``sg13g2_buf_8`` with its registers 342 um
   apart, see 0.165 ns of slew at the typical corner. Commit 18dbb0e keeps the
