@@ -478,3 +478,13 @@ Area is standard cells without fill, in um2.
      - pass
      - 653,090
      - whole_864159f
+   * - ECO test round ``chip_eco_eco1`` on the final database of 864159f: buffer at a macro pin over its capacitance limit, three clock leaves up one size, the split tie net rejoined
+     - 30e1049
+     - one ECO round; ``signoff --only parasitics,clocks,electrical``: 3 passed
+     - forecast unchanged, +0.2136 slow
+     - 
+     - forecast unchanged, +0.040
+     - 
+     - no route marker
+     - 
+     - eco_query
