@@ -488,3 +488,13 @@ Area is standard cells without fill, in um2.
      - no route marker
      - 
      - eco_query
+   * - release 1.2 candidate, whole ``make signoff`` from an empty folder
+     - 30e1049
+     - route stage stopped: two Metal5 shorts with the supply at the accumulator macro's east edge after three antenna rounds
+     - not read
+     - 
+     - not read
+     - 0 at global route
+     - 2 markers
+     - 
+     - whole_30e1049

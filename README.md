@@ -14,8 +14,8 @@ Releases 1.0 and 1.1 are signed off. Release 1.2, a new mask set with clock
 gates, a planned bank clock offset, a registered read conflict and a reset
 tree on release 1.1's function, is built on main and is not signed off: its
 last finished whole run met the three goals and failed three sign-off checks,
-which the ECO rounds now answer (below); the whole run of commit 30e1049 had
-not reached its ECO rounds when this README was written.
+which the ECO rounds now answer (below). The whole run of commit 30e1049
+stopped in its route stage on two Metal5 shorts (runs/whole_30e1049.rst).
 
 ![routed chip](doc/images/routed.png)
 
@@ -31,7 +31,7 @@ south side.
 |---|---|---|---|---|
 | 1.0 | ae082bb | first tape-out | `git checkout ae082bb && make signoff NUM_CORES=8 SIGNOFF_ARGS="--record -j 8"` | `SIGNOFF PASS pteropod_fes: 29 passed; not applicable: lock, frozen, rebuilt, levels, record` |
 | 1.1 | f113eb7 | a `CTRL` write that sets `run` during memory BIST is refused; metal-only ECO from a spare cell | `git checkout f113eb7 && make signoff NUM_CORES=8 SIGNOFF_ARGS="--record -j 8"` (release 1.0, then release 1.1 from its database; 1.1's lines in `build/release_signoff.log`) | `SIGNOFF PASS pteropod_fes_1_1: 30 passed; not applicable: lock, rebuilt, levels, record` |
-| 1.2 | not yet (candidate 30e1049, whole run unfinished; last finished run 864159f) | clock gates, bank clock offset, registered read conflict, reset tree; release 1.1's function | `make signoff NUM_CORES=8 SIGNOFF_ARGS="--record -j 8"` on main | 864159f: `SIGNOFF FAIL pteropod_fes (not signed off): 26 passed; failed: parasitics, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, record` |
+| 1.2 | not yet (candidate 30e1049, whose whole run stopped in routing; last finished run 864159f) | clock gates, bank clock offset, registered read conflict, reset tree; release 1.1's function | `make signoff NUM_CORES=8 SIGNOFF_ARGS="--record -j 8"` on main | 864159f: `SIGNOFF FAIL pteropod_fes (not signed off): 26 passed; failed: parasitics, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, record` |
 
 Both signed-off lines are from a whole run of commit f113eb7 in a clean clone
 with an empty build folder (lock is not applicable in a clone without the
@@ -148,10 +148,12 @@ Open for release 1.2:
   bench is locked in this release.
 - No whole `make signoff` from an empty build folder has run uninterrupted
   to its end on one commit of release 1.2. The run of commit 30e1049
-  (runs/whole_30e1049.rst) was in its route stage's antenna rounds when this
-  README was written: the detailed routes after the antenna repairs took
-  about an hour each to clear violations on Metal4 to TopMetal1, where the
-  run of 864159f cleared its rounds at once; the cause was not looked into.
+  (runs/whole_30e1049.rst) stopped in its route stage after 3 h 33 min: the
+  detailed routes after its three antenna rounds took about an hour each,
+  and the last left two Metal5 shorts with the supply stripes at the
+  accumulator macro's east edge, on which the stage stops. The run of
+  864159f cleared the same rounds at once; the cause was not looked into.
+  So the ECO findings of 30e1049 have run only on a test round.
 
 Weaknesses:
 
