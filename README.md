@@ -71,7 +71,7 @@ placed database, and the floorplan, scan and spare-cell checks, and ends with
 a line counting the steps that passed and failed. CI calls it from `.ci/run`.
 It also runs the formal equivalence proofs of `tests/formal`, the clock gate
 groups of the synthesized netlist and the reset slew check. From a clean clone
-of commit a435ac7 with an empty `HOME` it gave `19 passed, 0 failed` in 13
+of commit dcb3378 with an empty `HOME` it gave `19 passed, 0 failed` in 9
 minutes with `NUM_CORES=4`.
 
 ## Build
