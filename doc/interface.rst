@@ -102,6 +102,10 @@ Words are sampled on the rising edge of ``adc_clk``. A firing is one word with
 next 1,024 ``adc_clk`` cycles, with ``adc_frame`` low. Words outside a firing
 are ignored. The marker is high for one ``adc_clk`` cycle.
 
+A word reaches the core at the rising edge of ``adc_clk`` after the one that
+samples it, so a firing's last sample is stored only after one more rising
+edge.
+
 Firings start at most every 40 us. A marker that arrives while the previous
 firing's 1,024 samples are still being received is ignored, and its word is
 taken as a sample.
@@ -150,13 +154,13 @@ Run control
 
 Setting ``CTRL.run`` requests a run. The run starts in the first cycle in
 which the request is set and the datapath is idle (no firing being received,
-no aperture waiting to drain or draining, output stage empty, memory BIST not
+an ignored one included, no aperture waiting to drain or draining, output stage empty, memory BIST not
 running). At the start the pointer is set to entry 0, and entry 0's select code
 appears on ``cath_sel`` within 16 ``clk`` cycles. The first marker must come at
 least 1 us after the run starts.
 
 Clearing ``CTRL.run`` ends the run. A firing that is being received is
-finished and stored first. The open aperture then closes and drains. Markers
+finished first, and stored if it was accepted. The open aperture then closes and drains. Markers
 that arrive while no run is active are ignored, and ``cath_sel`` keeps its
 value. If ``CTRL.run`` is set again before the run has ended, the run goes on
 as if it had not been cleared.
@@ -170,14 +174,16 @@ Marker and select
 At marker ``n`` (the marker of the firing of entry ``i``) the select code of the
 following entry is driven on ``cath_sel``, so that the catheter is switched
 before the next firing. The following entry is ``i + 1``, or 0 after an
-end-of-sequence entry or entry 63. ``cath_sel`` changes at most 8 ``clk`` cycles
-after the rising edge of ``adc_frame`` at its pad, and holds until the next
+end-of-sequence entry or entry 63. ``cath_sel`` changes at most one
+``adc_clk`` period plus 4 ``clk`` cycles after the rising edge of ``adc_clk``
+that samples the marker, which with ``adc_clk`` at 100 MHz is within 8 ``clk``
+cycles of the rising edge of ``adc_frame`` at its pad. It holds until the next
 marker. Before the first marker of a run it holds entry 0's code.
 
-Each entry is read from the table once, as a whole, before its select is
-issued. Its header check uses that same copy. A table write therefore takes
-effect for an entry whose select has not yet been issued, which is the entry
-two or more ahead of the firing being received.
+Each entry is read from the table once, as a whole: entries 0 and 1 when the
+run starts, and every later entry at the marker of the entry two before it. Its
+select and its header check use that copy, so a table write takes effect for
+an entry three or more ahead of the entry of the last marker.
 
 Header check
 ------------
@@ -289,8 +295,8 @@ Calibration
 -----------
 
 With ``CTRL.cal_en`` set, every accepted firing adds to its receive elements'
-entries in the accumulator memory. Setting ``cal_en`` first clears all 64
-entries, which takes at most 100 ``clk`` cycles. Firings whose header arrives
+entries in the accumulator memory. Changing ``cal_en`` from 0 to 1 first
+clears all 64 entries, which takes at most 100 ``clk`` cycles. Firings whose header arrives
 during the clear are not accumulated. ``cal_en`` is judged at each accepted
 firing's header. Clearing it stops accumulation from the next header, and the
 update of a firing whose header arrived with ``cal_en`` set still completes.
@@ -429,7 +435,9 @@ by ``COMMAND.clear_counters`` and by ``rst_n``.
    * - 3
      - ``STATUS``
      - R
-     - ``[0]`` running, ``[1]`` firing active, ``[2]`` drain busy, ``[3]``
+     - ``[0]`` running, ``[1]`` firing active (from a header received
+       during a run until the lanes have finished that firing, whether it is
+       accepted or dropped), ``[2]`` drain busy, ``[3]``
        bist_busy, ``[4]`` bist_done, ``[5]`` bist_refused, ``[6]`` cal_clearing
    * - 4
      - ``BIST_RESULT``
@@ -451,7 +459,7 @@ by ``COMMAND.clear_counters`` and by ``rst_n``.
    * - 8
      - ``APERTURE_COUNT``
      - R
-     - ``[15:0]`` apertures that have started to drain
+     - ``[15:0]`` apertures whose first slot has been sent
    * - 9
      - ``CAL_CONFIG``
      - RW
@@ -464,7 +472,8 @@ by ``COMMAND.clear_counters`` and by ``rst_n``.
    * - 11
      - ``SEQ_POINTER``
      - R
-     - ``[5:0]`` entry whose header is expected next
+     - ``[5:0]`` entry whose header is expected next; 0 at a run start and
+       kept when the run ends
 
 ``STATUS.drain busy`` is high from an aperture's close until its last slot has
 left. ``CTRL`` and ``CAL_*`` reset to 0.
@@ -498,7 +507,7 @@ written during BIST is ignored.
 
 ``bist_busy`` rises at the rising edge of ``clk`` after the one at which the
 accepted start takes effect, and clears at the 21,136th rising edge of ``clk``
-after that. While it is set, ``CTRL.run`` is held clear: a
+after the edge at which it rose. While it is set, ``CTRL.run`` is held clear: a
 ``CTRL`` write that takes effect at any rising edge of ``clk`` at which
 ``bist_busy`` is still set, the edge at which it clears included, leaves
 ``run`` clear, so ``CTRL`` reads back ``run`` = 0, and no run starts when BIST

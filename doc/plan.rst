@@ -36,7 +36,12 @@ Units
      - sequence table 64x64
    * - ``correction_lane`` (two)
      - gain, whole-sample delay, ``TAPS``-tap interpolator, packing of four
-       samples into a 64-bit word
+       samples into a 64-bit word. A firing comes as ``fire_start`` with
+       ``fire_accept``, ``fire_half`` and ``fire_slot``, then the correction
+       word with ``correction_valid``, then the 1,024 samples with
+       ``sample_valid`` and ``sample_depth``. An accepted firing gives word
+       ``w`` of pair ``2 fire_slot + LANE`` holding depth ``4w + j`` in bits
+       ``[16j+15:16j]``, and every firing gives ``done`` after its last sample
      -
    * - ``calibration``
      - correction table arbitration, window sums, accumulator updates,
