@@ -88,4 +88,22 @@ foreach inst [$block getInsts] {
 utl::metric_int "antenna_diodes_count" $diodes
 puts "antenna: $round repair rounds, $diodes diodes in the design"
 source [file join [file dirname [file normalize [info script]]] route_markers.tcl]
-route_markers_none $::env(REPORTS_DIR)/5_route_drc.rpt antenna
+
+# markers left by the last antenna round
+# The router can end a round with a few shorts that it has carried through its last iterations.
+# Their signal nets lose their wires and are routed again from their guides, twice at most.
+set report $::env(REPORTS_DIR)/5_route_drc.rpt
+for { set attempt 1 } { $attempt <= 2 } { incr attempt } {
+  set nets [route_marker_nets $report]
+  if { [llength $nets] == 0 } {
+    break
+  }
+  foreach net $nets {
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "antenna: wires of [$net getName] taken out for a marker"
+  }
+  detailed_route {*}$::all_args
+}
+route_markers_none $report antenna

@@ -13,3 +13,25 @@ proc route_markers_none { report stage } {
   }
   puts "$stage: the last detailed route left no violations"
 }
+
+# signal nets named by the markers of a detailed route report
+proc route_marker_nets { report } {
+  set block [ord::get_db_block]
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set nets [dict create]
+  foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+    foreach source [regexp -all -inline {\S+} $sources] {
+      if { [regexp {^(inst|iterm|bterm|obs|blockage|pin):} $source] } {
+        continue
+      }
+      regsub {^net:} $source {} name
+      set net [$block findNet $name]
+      if { $net != "NULL" && ![$net isSpecial] } {
+        dict set nets $name $net
+      }
+    }
+  }
+  return [dict values $nets]
+}
