@@ -153,7 +153,7 @@ module calibration #(
   // shift N, values above 5 act as 5
   logic [2:0] shift_count;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       shift_count <= '0;
     end else begin
@@ -161,7 +161,7 @@ module calibration #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       fetch_second <= 1'b0;
     end else begin
@@ -178,14 +178,9 @@ module calibration #(
     .clock_out(element_clock)
   );
 
-  always_ff @(posedge element_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      element_a <= '0;
-      element_b <= '0;
-    end else begin
-      element_a <= fire_rx_a;
-      element_b <= fire_rx_b;
-    end
+  always_ff @(posedge element_clock) begin
+    element_a <= fire_rx_a;
+    element_b <= fire_rx_b;
   end
 
   // correction table arbitration: lane fetch, then calibration, then spi
@@ -237,12 +232,18 @@ module calibration #(
       owner_lane_b <= '0;
       owner_calibration <= '0;
       owner_spi_correction <= '0;
-      spi_correction_pending <= 1'b0;
     end else begin
       owner_lane_a <= {owner_lane_a[1:0], fire_start && fire_accept};
       owner_lane_b <= {owner_lane_b[1:0], fetch_second};
       owner_calibration <= {owner_calibration[1:0], calibration_grant && state == STATE_CORR_READ};
       owner_spi_correction <= {owner_spi_correction[1:0], spi_correction_grant};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spi_correction_pending <= 1'b0;
+    end else begin
       if (spi_correction_grant) begin
         spi_correction_pending <= 1'b1;
       end else if (owner_spi_correction[2]) begin
@@ -306,10 +307,16 @@ module calibration #(
     if (!rst_n) begin
       owner_update <= '0;
       owner_spi_accumulator <= '0;
-      spi_accumulator_pending <= 1'b0;
     end else begin
       owner_update <= {owner_update[1:0], state == STATE_ACC_READ};
       owner_spi_accumulator <= {owner_spi_accumulator[1:0], spi_accumulator_grant};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spi_accumulator_pending <= 1'b0;
+    end else begin
       if (spi_accumulator_grant) begin
         spi_accumulator_pending <= 1'b1;
       end else if (owner_spi_accumulator[2]) begin
@@ -455,7 +462,11 @@ module calibration #(
     taps_next[(CENTER + 1) * TAP_BITS +: TAP_BITS] = TAP_BITS'((32'(stepped_word[43:38]) << SHIFT) >> 6);
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The arbitration state, the pending flags, fetch_second and shift_count take the reset at a clock
+  // edge, and the element, total and stepped registers have none, because they select or form the
+  // address and data of the table writes: a clear in mid-cycle would change them under a write that
+  // the table input registers still load at that edge.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= STATE_IDLE;
       clear_request <= 1'b0;
@@ -619,32 +630,20 @@ module calibration #(
   end
 
   // accumulator word plus this firing
-  always_ff @(posedge total_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      energy_total <= '0;
-      eml_total <= '0;
-      count_total <= '0;
-    end else begin
-      energy_total <= accumulator_read_data[31:0] + 32'(energy_term);
-      eml_total <= accumulator_read_data[55:32] + 24'($signed(eml_term));
-      count_total <= accumulator_read_data[61:56] + 6'd1;
-    end
+  always_ff @(posedge total_clock) begin
+    energy_total <= accumulator_read_data[31:0] + 32'(energy_term);
+    eml_total <= accumulator_read_data[55:32] + 24'($signed(eml_term));
+    count_total <= accumulator_read_data[61:56] + 6'd1;
   end
 
   // stepped correction word
-  always_ff @(posedge fields_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      stepped_fields <= '0;
-    end else begin
-      stepped_fields <= {gain_next, correction_read_data[47:44], fraction_next, correction_read_data[37:36]};
-    end
+  always_ff @(posedge fields_clock) begin
+    stepped_fields <= {gain_next, correction_read_data[47:44], fraction_next, correction_read_data[37:36]};
   end
 
   // taps are cleared with the fields and computed a cycle later from the stepped fraction code
-  always_ff @(posedge taps_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      stepped_taps <= '0;
-    end else if (fields_load) begin
+  always_ff @(posedge taps_clock) begin
+    if (fields_load) begin
       stepped_taps <= '0;
     end else begin
       stepped_taps <= taps_next;

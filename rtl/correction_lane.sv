@@ -33,7 +33,16 @@ module correction_lane #(
   localparam int TOTAL_BITS = SUM_BITS + 8;
   localparam int SCALED_BITS = TOTAL_BITS - SHIFT;
 
-  // firing state
+  // firing fields, pending until the firing's first sample reaches each stage
+  // The next header may follow the last sample at once, so the previous firing's samples are still
+  // in the pipeline when the new fields and correction word arrive. Each stage takes its own copy as
+  // the first sample of the new firing enters it.
+  logic                 pending_accept;
+  logic                 pending_half;
+  logic [2:0]           pending_pair;
+  logic [15:0]          pending_gain;
+  logic [3:0]           pending_delay;
+  logic [TAP_FIELD-1:0] pending_taps;
   logic                 accept;
   logic [15:0]          gain;
   logic [3:0]           delay;
@@ -41,13 +50,13 @@ module correction_lane #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      accept <= 1'b0;
-      write_half <= 1'b0;
-      write_pair <= '0;
+      pending_accept <= 1'b0;
+      pending_half <= 1'b0;
+      pending_pair <= '0;
     end else if (fire_start) begin
-      accept <= fire_accept;
-      write_half <= fire_half;
-      write_pair <= {fire_slot, LANE[0]};
+      pending_accept <= fire_accept;
+      pending_half <= fire_half;
+      pending_pair <= {fire_slot, LANE[0]};
     end
   end
 
@@ -56,7 +65,7 @@ module correction_lane #(
 
   assign unused_correction = correction[43:TAP_FIELD];
 
-  // correction fields
+  // correction word
   logic correction_clock;
 
   clock_gate u_correction_gate (
@@ -68,13 +77,13 @@ module correction_lane #(
 
   always_ff @(posedge correction_clock or negedge rst_n) begin
     if (!rst_n) begin
-      gain <= '0;
-      delay <= '0;
-      taps <= '0;
+      pending_gain <= '0;
+      pending_delay <= '0;
+      pending_taps <= '0;
     end else begin
-      gain <= correction[63:48];
-      delay <= correction[47:44];
-      taps <= correction[TAP_FIELD-1:0];
+      pending_gain <= correction[63:48];
+      pending_delay <= correction[47:44];
+      pending_taps <= correction[TAP_FIELD-1:0];
     end
   end
 
@@ -102,6 +111,15 @@ module correction_lane #(
           line_count <= line_count + 4'd1;
         end
       end
+    end
+  end
+
+  // whole delay, for the delayed sample stage
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delay <= '0;
+    end else if (sample_valid && sample_depth == '0) begin
+      delay <= pending_delay;
     end
   end
 
@@ -142,6 +160,27 @@ module correction_lane #(
       delayed_valid <= line_valid;
       delayed_first <= line_first;
       delayed <= (line_count < delay) ? '0 : line[delay];
+    end
+  end
+
+  // gain, for the product stage
+  logic gain_load;
+  logic gain_clock;
+
+  assign gain_load = line_valid && line_first;
+
+  clock_gate u_gain_gate (
+    .clock_in(clk),
+    .enable(gain_load),
+    .test_enable(scan_enable),
+    .clock_out(gain_clock)
+  );
+
+  always_ff @(posedge gain_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      gain <= '0;
+    end else begin
+      gain <= pending_gain;
     end
   end
 
@@ -227,6 +266,27 @@ module correction_lane #(
       for (int k = 1; k < TAPS; k++) begin
         history[k] <= scaled_first ? '0 : history[k - 1];
       end
+    end
+  end
+
+  // taps, for the interpolator
+  logic taps_load;
+  logic taps_clock;
+
+  assign taps_load = scaled_valid && scaled_first;
+
+  clock_gate u_taps_gate (
+    .clock_in(clk),
+    .enable(taps_load),
+    .test_enable(scan_enable),
+    .clock_out(taps_clock)
+  );
+
+  always_ff @(posedge taps_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      taps <= '0;
+    end else begin
+      taps <= pending_taps;
     end
   end
 
@@ -334,6 +394,19 @@ module correction_lane #(
       out_depth <= '0;
     end else begin
       out_depth <= shifted_first ? '0 : out_depth + 10'd1;
+    end
+  end
+
+  // destination, for the word writes
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      accept <= 1'b0;
+      write_half <= 1'b0;
+      write_pair <= '0;
+    end else if (shifted_valid && shifted_first) begin
+      accept <= pending_accept;
+      write_half <= pending_half;
+      write_pair <= pending_pair;
     end
   end
 

@@ -66,8 +66,6 @@ module sequencer (
   logic        match;
   logic        accept;
   logic        closing_slot;
-  logic        close_now;
-  logic        close_send;
   logic        start_now;
   logic        stop_now;
   logic        shift;
@@ -101,14 +99,30 @@ module sequencer (
 
   logic        writer_half;
   logic [7:0]  accepted_mask;
-  logic        close_after_firing;
+  logic [7:0]  fire_mask;
+  logic [7:0]  aperture_mask;
+  logic        aperture_end;
+  logic        end_send;
+  logic        close_attach;
+  logic        send_now;
+  logic        push;
+  logic        pop;
+  logic        pop_close;
+  logic        push_close;
+  logic [1:0]  firing_count;
+  logic        head_close;
+  logic        head_half;
+  logic [7:0]  head_mask;
+  logic        tail_close;
+  logic        tail_half;
+  logic [7:0]  tail_mask;
 
   logic        in_firing;
   logic        forward;
   logic [9:0]  sample_count;
   logic [SAMPLE_DELAY-1:0] delay_valid;
+  logic [SAMPLE_DELAY-1:0] delay_first;
   logic [23:0] delay_word [SAMPLE_DELAY];
-  logic [9:0]  depth_count;
 
   // marker toggle into clk
   synchronizer u_frame_sync (
@@ -188,23 +202,27 @@ module sequencer (
     if (!rst_n) begin
       pointer <= '0;
       next_pointer <= '0;
-      fetch_pending <= 1'b0;
       fetch_current <= 1'b0;
     end else if (start_now) begin
       pointer <= '0;
-      fetch_pending <= 1'b1;
       fetch_current <= 1'b1;
     end else if (load_current) begin
       next_pointer <= read_data[31] ? 6'd0 : 6'd1;
-      fetch_pending <= 1'b1;
       fetch_current <= 1'b0;
     end else if (shift) begin
       pointer <= next_pointer;
       next_pointer <= following_pointer;
-      fetch_pending <= 1'b1;
       fetch_current <= 1'b0;
-    end else begin
+    end
+  end
+
+  // fetch_pending selects the table address against an SPI write, so it takes the reset at a clock
+  // edge: a mid-cycle clear would switch the address under a write already decided.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       fetch_pending <= 1'b0;
+    end else begin
+      fetch_pending <= start_now || load_current || shift;
     end
   end
 
@@ -270,7 +288,8 @@ module sequencer (
   assign load_current = own_read[READ_LATENCY-1] && own_read_current[READ_LATENCY-1];
   assign load_next = own_read[READ_LATENCY-1] && !own_read_current[READ_LATENCY-1];
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  // synchronous reset, since spi_read gates the SPI issue at the table port
+  always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       spi_read <= '0;
     end else begin
@@ -308,10 +327,22 @@ module sequencer (
   assign accept = match && !half_busy[writer_half];
   assign closing_slot = (pointer[1:0] == 2'd3) || current_end;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // fire_start and fire_accept select the correction table address in calibration, so they take the
+  // reset at a clock edge for the same reason as fetch_pending
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       fire_start <= 1'b0;
       fire_accept <= 1'b0;
+    end else begin
+      fire_start <= fire;
+      if (fire) begin
+        fire_accept <= accept;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       fire_half <= 1'b0;
       fire_slot <= '0;
       fire_rx_a <= '0;
@@ -320,12 +351,10 @@ module sequencer (
       event_drop <= 1'b0;
       event_overrun <= 1'b0;
     end else begin
-      fire_start <= fire;
       event_firing <= fire;
       event_drop <= fire && !match;
       event_overrun <= fire && match && half_busy[writer_half];
       if (fire) begin
-        fire_accept <= accept;
         fire_half <= writer_half;
         fire_slot <= pointer[1:0];
         fire_rx_a <= word_a[5:0];
@@ -334,48 +363,96 @@ module sequencer (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      firing_active <= 1'b0;
-      close_after_firing <= 1'b0;
-    end else if (fire) begin
-      firing_active <= 1'b1;
-      close_after_firing <= accept && closing_slot;
-    end else if (lane_done) begin
-      firing_active <= 1'b0;
-      close_after_firing <= 1'b0;
-    end
-  end
-
-  // aperture bookkeeping
-  // An accepted firing closes its aperture once its last sample is stored, a dropped one at its header.
-  // An aperture that stored nothing is not sent and its half stays with the writer.
-  assign close_now = (fire && !accept && closing_slot)
-                  || (lane_done && close_after_firing)
-                  || stop_now;
-
-  assign close_send = close_now && (accepted_mask != '0);
+  // aperture end at the header
+  // The writer moves to the other half at the closing slot's header, since the next header can
+  // follow the last sample at once. The close itself waits until the samples are stored.
+  assign fire_mask = (fire && accept) ? (8'b11 << {pointer[1:0], 1'b0}) : 8'b0;
+  assign aperture_mask = accepted_mask | fire_mask;
+  assign aperture_end = fire && closing_slot;
+  assign end_send = aperture_end && (aperture_mask != '0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       writer_half <= 1'b0;
       accepted_mask <= '0;
+    end else begin
+      if (end_send || send_now) begin
+        writer_half <= ~writer_half;
+      end
+
+      if (aperture_end || stop_now) begin
+        accepted_mask <= '0;
+      end else begin
+        accepted_mask <= aperture_mask;
+      end
+    end
+  end
+
+  // firings in flight
+  // Each header pushes an entry and each lane_done pops the oldest, so the close of an aperture
+  // and the firing-active status follow the samples. Firings last 1,024 ADC cycles against about
+  // 18 cycles of sample delay and lane, so two entries suffice.
+  // An accepted closing firing closes on its own lane_done. A dropped one closes at its header,
+  // or at the lane_done of the firing still in flight before it.
+  assign push = fire;
+  assign pop = lane_done && (firing_count != 2'd0);
+  assign pop_close = pop && head_close;
+  assign push_close = end_send && accept;
+  assign close_attach = end_send && !accept && (firing_count == 2'd1) && !pop;
+  assign send_now = (end_send && !accept && !close_attach) || (stop_now && (accepted_mask != '0));
+  assign firing_active = firing_count != 2'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      firing_count <= '0;
+      head_close <= 1'b0;
+      head_half <= 1'b0;
+      head_mask <= '0;
+      tail_close <= 1'b0;
+      tail_half <= 1'b0;
+      tail_mask <= '0;
+    end else begin
+      firing_count <= firing_count + {1'b0, push} - {1'b0, pop};
+
+      if (pop) begin
+        head_close <= tail_close;
+        head_half <= tail_half;
+        head_mask <= tail_mask;
+      end
+
+      if (push && (firing_count == (pop ? 2'd1 : 2'd0))) begin
+        head_close <= push_close;
+        head_half <= writer_half;
+        head_mask <= aperture_mask;
+      end else if (push) begin
+        tail_close <= push_close;
+        tail_half <= writer_half;
+        tail_mask <= aperture_mask;
+      end
+
+      if (close_attach) begin
+        head_close <= 1'b1;
+        head_half <= writer_half;
+        head_mask <= aperture_mask;
+      end
+    end
+  end
+
+  // aperture close to the drain
+  // An aperture that stored nothing is not sent and its half stays with the writer.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       close_valid <= 1'b0;
       close_half <= 1'b0;
       close_mask <= '0;
     end else begin
-      close_valid <= close_send;
-      if (close_send) begin
+      close_valid <= pop_close || send_now;
+      if (pop_close) begin
+        close_half <= head_half;
+        close_mask <= head_mask;
+      end else if (send_now) begin
         close_half <= writer_half;
-        close_mask <= accepted_mask;
-        writer_half <= ~writer_half;
-      end
-
-      if (close_now) begin
-        accepted_mask <= '0;
-      end else if (fire && accept) begin
-        accepted_mask[{pointer[1:0], 1'b0}] <= 1'b1;
-        accepted_mask[{pointer[1:0], 1'b1}] <= 1'b1;
+        close_mask <= aperture_mask;
       end
     end
   end
@@ -402,8 +479,10 @@ module sequencer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       delay_valid <= '0;
+      delay_first <= '0;
     end else begin
       delay_valid <= {delay_valid[SAMPLE_DELAY-2:0], sample && forward};
+      delay_first <= {delay_first[SAMPLE_DELAY-2:0], sample_count == 10'd0};
     end
   end
 
@@ -426,18 +505,12 @@ module sequencer (
       sample_depth <= '0;
       sample_a <= '0;
       sample_b <= '0;
-      depth_count <= '0;
     end else begin
       sample_valid <= delay_valid[SAMPLE_DELAY-1];
       if (delay_valid[SAMPLE_DELAY-1]) begin
-        sample_depth <= depth_count;
+        sample_depth <= delay_first[SAMPLE_DELAY-1] ? 10'd0 : sample_depth + 10'd1;
         sample_a <= delay_word[SAMPLE_DELAY-1][23:12];
         sample_b <= delay_word[SAMPLE_DELAY-1][11:0];
-      end
-      if (fire_start) begin
-        depth_count <= '0;
-      end else if (delay_valid[SAMPLE_DELAY-1]) begin
-        depth_count <= depth_count + 10'd1;
       end
     end
   end

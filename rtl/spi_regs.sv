@@ -124,8 +124,6 @@ module spi_regs (
     if (!rst_n) begin
       command_toggle_seen <= 1'b0;
       write_toggle_seen <= 1'b0;
-      command_hold <= '0;
-      write_hold <= '0;
       command_start <= 1'b0;
       write_start <= 1'b0;
     end else begin
@@ -156,20 +154,15 @@ module spi_regs (
     .clock_out(write_hold_clock)
   );
 
-  always_ff @(posedge command_hold_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      command_hold <= '0;
-    end else begin
-      command_hold <= spi_command;
-    end
+  // The held words give the table address and write data, so they have no reset: a clear in mid-cycle
+  // would reach the table input registers together with a write already decided. They are read only
+  // after a command start or a write start.
+  always_ff @(posedge command_hold_clock) begin
+    command_hold <= spi_command;
   end
 
-  always_ff @(posedge write_hold_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      write_hold <= '0;
-    end else begin
-      write_hold <= spi_write_data;
-    end
+  always_ff @(posedge write_hold_clock) begin
+    write_hold <= spi_write_data;
   end
 
   // command decode
@@ -251,7 +244,8 @@ module spi_regs (
   assign corr_wdata = write_hold;
   assign acc_address = command_index;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the requests take the reset at a clock edge, since they select the table ports' owners
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       seq_request <= 1'b0;
       corr_request <= 1'b0;

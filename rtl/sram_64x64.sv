@@ -32,23 +32,33 @@ module sram_64x64 (
   logic        read_data_clock;
 
   // control registers at the macro pins, never gated so that they return to idle
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The table keeps its contents through rst_n, so the pins must only change at clock edges. The
+  // enables take the domain reset as a synchronous clear: a write loaded before rst_n falls still
+  // lands whole, and none is started from the second edge on.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       memory_enable <= 1'b0;
       write_enable <= 1'b0;
       read_enable <= 1'b0;
-      read_issued <= 1'b0;
-      bist_read_issued <= 1'b0;
     end else begin
       memory_enable <= enable;
       write_enable <= enable & write;
       read_enable <= enable & ~write;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_issued <= 1'b0;
+      bist_read_issued <= 1'b0;
+    end else begin
       read_issued <= read_enable;
       bist_read_issued <= bist_enable & bist_read;
     end
   end
 
   // address and write data, loaded only for a request; request_load covers every cycle with enable
+  // no reset, since the macro reads them only with A_MEN
   clock_gate u_request_gate (
     .clock_in(clk),
     .enable(request_load),
@@ -56,14 +66,9 @@ module sram_64x64 (
     .clock_out(request_clock)
   );
 
-  always_ff @(posedge request_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      address_q <= '0;
-      write_data_q <= '0;
-    end else begin
-      address_q <= address;
-      write_data_q <= write_data;
-    end
+  always_ff @(posedge request_clock) begin
+    address_q <= address;
+    write_data_q <= write_data;
   end
 
   RM_IHPSG13_1P_64x64_c2_bm_bist u_macro (
