@@ -29,6 +29,8 @@ set_output_delay -clock spi_sck -min 0.0 [get_ports spi_miso]
 # chip reset
 # rst_n is asynchronous. It clears every domain at once and is released by each domain's reset
 # synchronizer, and the SPI registers by the stopped spi_sck, so it is bounded rather than timed.
+# The registers that drive or form the table macros' inputs take the domain reset as a synchronous
+# clear, so its assertion reaches those pins only at a clk edge. The bound covers their D pins too.
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 

@@ -77,7 +77,7 @@ reason = "spi_sck is stopped while rst_n rises, and the first transaction starts
 scheme = "reset"
 from = ["rst_n", "u_spi_regs.soft_reset"]
 modes = ["func", "mbist"]
-reason = "chip reset and soft reset, released in each clock domain by its reset synchronizer"
+reason = "chip reset and soft reset, released in each clock domain by its reset synchronizer; the registers that drive or form the table macros' inputs take the assertion as a synchronous clear at a clk edge (address and data have no reset), within the 8 ns bound on rst_n of the functional constraints, so the macro pins change only at clk edges"
 
 [[crossing]]
 scheme = "synchroniser"
