@@ -113,9 +113,25 @@ foreach inst [$block getInsts] {
     dict incr reset_pins [$net getName]
   }
 }
+# Synthesis can put a buffer after a domain reset that also feeds logic, so each is found as a
+# root itself or through the buffers above it. Such a root takes the domain reset's name once
+# those buffers are gone.
+set root_names {}
 foreach name {rst_n_core core_rst_n datapath_rst_n adc_rst_n div2_rst_n} {
-  if { ![dict exists $reset_pins $name] } {
+  set net [$block findNet $name]
+  if { $net == "NULL" } {
+    error "reset_tree: no net $name"
+  }
+  set driver [reset_driver $net]
+  while { $driver != "" && [reset_is_buffer [$driver getInst]] } {
+    set net [[[$driver getInst] findITerm A] getNet]
+    set driver [reset_driver $net]
+  }
+  if { ![dict exists $reset_pins [$net getName]] } {
     error "reset_tree: no reset pin on $name"
+  }
+  if { [$net getName] != $name } {
+    dict set root_names [$net getName] $name
   }
 }
 
@@ -152,6 +168,14 @@ dict for {root_name pin_count} $reset_pins {
     set net [[$inst findITerm X] getNet]
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $net
+  }
+  if { [dict exists $root_names $root_name] } {
+    set synthesized_name $root_name
+    set root_name [dict get $root_names $root_name]
+    if { [$block findNet $root_name] != "NULL" || ![$root_net rename $root_name] } {
+      error "reset_tree: the root of $root_name cannot take its name"
+    }
+    puts "reset_tree: root net $synthesized_name renamed $root_name"
   }
 
   # levels, sinks first, up to one buffer at the middle
