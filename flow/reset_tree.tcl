@@ -113,12 +113,49 @@ foreach inst [$block getInsts] {
     dict incr reset_pins [$net getName]
   }
 }
-# Synthesis can put a buffer after a domain reset that also feeds logic, so each is found as a
-# root itself or through the buffers above it. Such a root takes the domain reset's name once
-# those buffers are gone.
+# Synthesis can rebuild a domain reset that also feeds synchronous clears, and the floorplan's
+# buffer removal can then leave its net under a generated name. Such a reset is found as the
+# nearest root below its synchronizer's last stage, and takes the domain reset's name once the
+# tree replaces its buffers.
+proc reset_root_below { start roots } {
+  set level [list $start]
+  for { set depth 0 } { $depth < 4 && [llength $level] > 0 } { incr depth } {
+    set next {}
+    foreach net $level {
+      if { [dict exists $roots [$net getName]] } {
+        return $net
+      }
+      foreach iterm [$net getITerms] {
+        if { ![$iterm isInputSignal] } {
+          continue
+        }
+        foreach output [[$iterm getInst] getITerms] {
+          if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set level $next
+  }
+  return "NULL"
+}
+
 set root_names {}
+set synchronizers {
+  core_rst_n u_clock_control.u_core_reset.stage_2
+  datapath_rst_n u_clock_control.u_datapath_reset.stage_2
+  adc_rst_n u_clock_control.u_adc_reset.stage_2
+  div2_rst_n u_clock_control.u_div2_reset.stage_2
+}
 foreach name {rst_n_core core_rst_n datapath_rst_n adc_rst_n div2_rst_n} {
   set net [$block findNet $name]
+  if { $net == "NULL" && [dict exists $synchronizers $name] } {
+    set stage [$block findNet [dict get $synchronizers $name]]
+    if { $stage != "NULL" } {
+      set net [reset_root_below $stage $reset_pins]
+    }
+  }
   if { $net == "NULL" } {
     error "reset_tree: no net $name"
   }

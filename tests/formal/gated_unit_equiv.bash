@@ -8,7 +8,13 @@ gated_unit_equiv() {
   local unit=$1 baseline=$2 resets=$3 black_boxes=$4 extra_files=$5
   local revised=${REVISED:-rtl/$unit.sv}
   local out=${EQUIV_OUT:-build/formal/$unit}
+  local form=$revised
   mkdir -p "$out"
+  if [ -n "${REVISED_COMMIT:-}" ]; then
+    git show "$REVISED_COMMIT:rtl/$unit.sv" >"$out/${unit}_revised.sv"
+    revised=$out/${unit}_revised.sv
+    form="$unit at $REVISED_COMMIT"
+  fi
 
   git show "$baseline:rtl/$unit.sv" >"$out/${unit}_baseline.sv"
   cat >"$out/sg13g2_slgcp_1.sv" <<'VERILOG'
@@ -72,9 +78,9 @@ TCL
   if timeout 1200 yosys -q -l "$out/equiv.log" -c "$out/equiv.tcl" >/dev/null 2>&1; then
     grep -E "register cells behind clock gates|from-reset check|Of those cells" "$out/equiv.log" | sed 's/^ *//'
     if [ "${FROM_RESET_CYCLES:-6}" -gt 0 ]; then
-      echo "EQUIV PASS: $unit equals $baseline's"
+      echo "EQUIV PASS: $form equals $baseline's"
     else
-      echo "EQUIV PASS (induction only, no bounded check from reset): $unit equals $baseline's"
+      echo "EQUIV PASS (induction only, no bounded check from reset): $form equals $baseline's"
     fi
   else
     grep -E "ERROR|FAIL|unproven|failed" "$out/equiv.log" | head -20 || true
