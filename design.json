@@ -67,13 +67,13 @@
       "+test=drops",
       "+test=run_stop",
       "+test=phase",
-      "+test=spi_reset",
+      "+test=spi_reset +then=reset_in_write",
       "+test=bist +then=run_in_bist",
       "+test=table_race",
       "+test=overrun",
       "+test=reset_rst_n",
       "+test=reset_soft",
-      "+test=reset_clocks",
+      "+test=reset_clocks +then=firing_gap",
       "+test=command_both"
     ]
   },

@@ -237,6 +237,7 @@ module pteropod_fes_tb;
 
   // adc_clk can stop after any cycle; in the phase sweep one low phase before each marker is stretched
   bit adc_running = 1'b0;
+  real adc_period = ADC_PERIOD;
   real adc_high = ADC_PERIOD / 2.0;
   bit phase_sweep = 1'b0;
   int adc_cycle = 0;
@@ -253,7 +254,7 @@ module pteropod_fes_tb;
       adc_clk = 1'b0;
       if (phase_sweep)
         #(phase_stretch());
-      #(ADC_PERIOD - adc_high);
+      #(adc_period - adc_high);
     end
   end
 
@@ -270,6 +271,13 @@ module pteropod_fes_tb;
   real data_delay = 2.0;
   real frame_rise_delay = 2.0;
   real frame_fall_delay = 2.0;
+
+  // firings at listed adc cycles, with the times at which each header is sampled and each last
+  // sample reaches the core
+  int listed_count = 0;
+  int listed_marker [0:MAX_FIRINGS-1];
+  real listed_header_time [0:MAX_FIRINGS-1];
+  real listed_arrival_time [0:MAX_FIRINGS-1];
 
   function automatic int marker_cycle(int firing);
     return schedule_cycle + (firing - schedule_first) * schedule_period;
@@ -323,6 +331,18 @@ module pteropod_fes_tb;
       frame = 1'b0;
       adc_firing = -1;
       offset = adc_cycle - schedule_cycle;
+      for (int f = 0; f < listed_count; f++) begin
+        if (adc_cycle == listed_marker[f] + 1)
+          listed_header_time[f] = $realtime;
+        if (adc_cycle == listed_marker[f] + WORDS + 1)
+          listed_arrival_time[f] = $realtime;
+        if (adc_cycle >= listed_marker[f] && adc_cycle < listed_marker[f] + WORDS) begin
+          adc_firing = f;
+          adc_word = adc_cycle - listed_marker[f];
+          word = firings[f*WORDS + adc_word][23:0];
+          frame = adc_word == 0;
+        end
+      end
       if (schedule_count > 0 && offset >= 0) begin
         firing = offset / schedule_period;
         offset = offset % schedule_period;
@@ -457,6 +477,7 @@ module pteropod_fes_tb;
   real release_time = 0.0;
   int drain_cycles_max = 0;
   int drains_measured = 0;
+  int pair_mismatches [0:7] = '{default: 0};
 
   task automatic abandon_output(int grace_cycles);
     in_aperture = 1'b0;
@@ -485,12 +506,16 @@ module pteropod_fes_tb;
         expected = expect_slots[index];
         if (seen !== expected[17:0]) begin
           slot_errors++;
+          pair_mismatches[slot % 8]++;
           fail($sformatf("aperture %0d slot %0d (depth %0d pair %0d): expected aperture/valid/data %b/%b/%h, seen %b/%b/%h",
                          aperture_next, slot, slot / 8, slot % 8, expected[17], expected[16], expected[15:0],
                          out_aperture, out_valid, out_data));
         end
         slot++;
         if (slot == SLOTS) begin
+          if (pair_mismatches.sum() != 0)
+            $display("note: aperture %0d mismatches by pair 0 to 7: %p", aperture_next, pair_mismatches);
+          pair_mismatches = '{default: 0};
           in_aperture = 1'b0;
           cycles = int'(($realtime - slot_first_time) / clk_period) + 2;
           if (cycles > drain_cycles_max)
@@ -551,17 +576,21 @@ module pteropod_fes_tb;
   int latency_max = 0;
   int latency_count = 0;
 
-  always @(posedge adc_frame) begin
-    if (adc_word == 0 && !run_off)
-      marker_time = $realtime;
-    if (select_on && adc_word == 0 && !run_off) begin
+  function automatic void select_marker();
+    marker_time = $realtime;
+    if (select_on) begin
       select_before = select_expected;
       select_expected = expect_select[select_base + marker_index + 1][6:0];
       marker_index++;
       select_window = 1'b1;
       select_seen = select_expected == select_before;
     end
-  end
+  endfunction
+
+  // a marker put out while adc_clk stops is timed from the restart that samples it
+  always @(posedge adc_frame)
+    if (adc_word == 0 && !run_off && adc_running)
+      select_marker();
 
   always @(cath_sel) begin
     int latency;
@@ -1555,10 +1584,302 @@ module pteropod_fes_tb;
     check_reg(REG_BIST_RESULT, 0, "BIST_RESULT of the BIST that all three bits did not disturb");
   endtask
 
+  // gap[f] after firing f: 0 for the usual 40 us, -1 for the next header on the adc_clk edge after the
+  // last sample, k > 0 for adc_clk stopped after the last sample and the next header on the k-th edge
+  // after the restart
+  localparam real FIRING_SPACING_NS = 40000.0;
+
+  // The lanes' store latency is not given as a figure. The check allows this many clk cycles between
+  // the closing firing's last sample reaching the core and the close, ahead of the 200 cycles to the
+  // first slot.
+  localparam int STORE_ALLOWANCE_CYCLES = 100;
+  localparam int CLOSE_TO_SLOT_CYCLES = 200;
+
+  task automatic gap_traffic(int count, int gap [MAX_FIRINGS], bit selects);
+    for (int f = 0; f < count; f++) begin
+      listed_header_time[f] = 0.0;
+      listed_arrival_time[f] = 0.0;
+    end
+    listed_marker[0] = adc_cycle + 250;
+    for (int f = 1; f < count; f++)
+      if (gap[f-1] > 0)
+        listed_marker[f] = listed_marker[f-1] + WORDS - 1 + gap[f-1];
+      else if (gap[f-1] == 0)
+        listed_marker[f] = listed_marker[f-1] + int'(FIRING_SPACING_NS / adc_period);
+      else
+        listed_marker[f] = listed_marker[f-1] + WORDS;
+    listed_count = count;
+    schedule_cycle = listed_marker[0];
+    if (selects)
+      fork
+        arm_selects(0);
+      join_none
+
+    // the last sample waits in the ADC port while adc_clk is stopped; the restart keeps 40 us between headers
+    for (int f = 0; f < count - 1; f++)
+      if (gap[f] > 0) begin
+        wait (adc_cycle >= listed_marker[f] + WORDS);
+        adc_running = 1'b0;
+        #(listed_header_time[f] + FIRING_SPACING_NS + 100.0 - (gap[f] - 1) * adc_period - $realtime);
+        adc_running = 1'b1;
+        if (adc_frame)
+          select_marker();
+        $display("note: adc_clk stopped after firing %0d's last sample, restarted at %0.0f ns", f, $realtime);
+      end
+    wait (adc_cycle >= listed_marker[count-1] + WORDS + 2);
+
+    // the traffic itself keeps to the 40 us between headers
+    for (int f = 1; f < count; f++)
+      if (listed_header_time[f] - listed_header_time[f-1] < FIRING_SPACING_NS - 0.01)
+        fail($sformatf("header of firing %0d sampled %0.1f ns after the previous one", f,
+                       listed_header_time[f] - listed_header_time[f-1]));
+  endtask
+
+  // each aperture's first slot after its closing firing's last sample is stored, and in time
+  task automatic close_to_first_slot(int first_aperture, int count);
+    int closing;
+    real ready;
+    real last_slot;
+    last_slot = 0.0;
+    for (int a = 0; a < count; a++) begin
+      closing = 4 * a + 3;
+      wait (apertures_started > first_aperture + a);
+      if (listed_arrival_time[closing] == 0.0 || slot_first_time < listed_arrival_time[closing]) begin
+        fail($sformatf("aperture %0d starts before the last sample of its closing firing %0d reached the core",
+                       a, closing));
+        continue;
+      end
+      ready = listed_arrival_time[closing] + STORE_ALLOWANCE_CYCLES * clk_period;
+      if (last_slot > ready)
+        ready = last_slot;
+      $display("note: aperture %0d starts at %0.0f ns, %0d clk cycles after firing %0d's last sample reached the core at %0.0f ns, %0d after it may",
+               a, slot_first_time, int'((slot_first_time - listed_arrival_time[closing]) / clk_period), closing,
+               listed_arrival_time[closing], int'((slot_first_time - ready) / clk_period));
+      if (slot_first_time > ready + CLOSE_TO_SLOT_CYCLES * clk_period)
+        fail($sformatf("aperture %0d starts %0.0f ns after firing %0d's last sample reached the core", a,
+                       slot_first_time - listed_arrival_time[closing], closing));
+      last_slot = slot_first_time + (SLOTS - 1) * 2.0 * clk_period;
+    end
+  endtask
+
+  task automatic test_firing_gap();
+    int gap [MAX_FIRINGS];
+    int first;
+    load_case("phase");
+    schedule_count = 0;
+    chip_reset(300.0);
+    first = apertures_started;
+    apertures_allowed = first + 5;
+    aperture_next = 0;
+    load_tables();
+    start_run();
+
+    // 100 MHz, 40 us apart, adc_clk stopped before slot 3 (k = 2, 1, 3) and before slot 0 (k = 2, 3)
+    gap = '{default: 0};
+    gap[2] = 2;
+    gap[3] = 2;
+    gap[6] = 1;
+    gap[7] = 3;
+    gap[10] = 3;
+    fork
+      close_to_first_slot(first, 3);
+    join_none
+    gap_traffic(12, gap, 1'b1);
+    wait_apertures(first + 3, 400000.0);
+    disable fork;
+    select_on = 1'b0;
+    listed_count = 0;
+
+    // 25 MHz, every header on the edge after the previous firing's last sample
+    adc_period = 40.0;
+    adc_high = adc_period / 2.0;
+    aperture_next = 0;
+    gap = '{default: -1};
+    fork
+      close_to_first_slot(first + 3, 2);
+    join_none
+
+    // Selects are not checked here: at 25 MHz the marker's register and toggle alone take up to two
+    // adc_clk periods (9.6 clk cycles) of the 8-cycle bound.
+    gap_traffic(8, gap, 1'b0);
+    wait_apertures(first + 5, 400000.0);
+    disable fork;
+    select_on = 1'b0;
+    listed_count = 0;
+    adc_period = ADC_PERIOD;
+    adc_high = adc_period / 2.0;
+    #2000.0;
+    check_counters(20, 0, 0, 5);
+  endtask
+
+  // rst_n falls mid-cycle while a table write or a calibration update is under way
+  logic [63:0] held_word [0:2][0:63];
+
+  function automatic logic [63:0] fill_word(int space, int index);
+    return 64'h9E37_79B9_7F4A_7C15 * 64'(space * 64 + index + 1);
+  endfunction
+
+  // a mid-cycle instant, cycles whole clk cycles after the last rise at or before time
+  function automatic real mid_cycle(real time_ns, int cycles, real fraction);
+    return (real'(rise_index(time_ns) + cycles) + 0.5 + fraction) * clk_period;
+  endfunction
+
+  task automatic reset_at(real time_ns);
+    #(time_ns - $realtime);
+    schedule_count = 0;
+    chip_reset(200.0);
+  endtask
+
+  task automatic check_held(int space, int index, string what);
+    logic [63:0] value;
+    table_read(space, index, value);
+    expect_value($sformatf("%s, entry %0d of space %0d", what, index, space), value, held_word[space-1][index]);
+  endtask
+
+  task automatic write_cut(int space, int index, int cycles, real fraction);
+    logic [63:0] fresh;
+    logic [63:0] value;
+    real last_edge;
+    fresh = ~held_word[space-1][index];
+    last_edge = $realtime + SPI_LAST_EDGE;
+    fork
+      table_write(space, index, fresh);
+      reset_at(mid_cycle(last_edge, cycles, fraction));
+    join
+    table_read(space, index, value);
+    if (value !== held_word[space-1][index] && value !== fresh)
+      fail($sformatf("space %0d entry %0d after rst_n %0d cycles after the write's last edge: %h, neither old %h nor new %h",
+                     space, index, cycles, value, held_word[space-1][index], fresh));
+    held_word[space-1][index] = value;
+    check_held(space, (index + 1) % 64, "entry beside a write cut by rst_n");
+    check_held(space, (index + 63) % 64, "entry beside a write cut by rst_n");
+  endtask
+
+  function automatic logic [63:0] stepped(logic [63:0] word, int gain_step);
+    int gain;
+    int fraction;
+    gain = int'(word[63:48]) + gain_step;
+    if (gain > 65535)
+      gain = 65535;
+    fraction = int'(word[43:38]);
+    return {16'(gain), word[47:36], 18'(fraction * 1024), 18'((64 - fraction) * 1024)};
+  endfunction
+
+  task automatic update_cut(int cycles, real fraction);
+    logic [63:0] old_a;
+    logic [63:0] old_b;
+    logic [63:0] value_a;
+    logic [63:0] value_b;
+    logic [63:0] value;
+    int element_a;
+    int element_b;
+    bit new_a;
+    bit new_b;
+    element_a = int'(firings[0][5:0]);
+    element_b = int'(firings[0][17:12]);
+    old_a = held_word[SPACE_CORRECTION-1][element_a];
+    old_b = held_word[SPACE_CORRECTION-1][element_b];
+
+    // shift 0 steps at every firing; the target and dead zone fix the step's direction
+    reg_write(REG_CAL_CONFIG, 64'hFFFF_4000);
+    reg_write(REG_CAL_TARGET, 64'hFFFF_FFFF);
+    reg_write(REG_CTRL, 64'h3);
+    start_traffic(0, 1, 250);
+    wait_adc(marker_cycle(0) + 66);
+    reset_at(mid_cycle($realtime, cycles, fraction));
+
+    table_read(SPACE_CORRECTION, element_a, value_a);
+    table_read(SPACE_CORRECTION, element_b, value_b);
+    new_a = value_a !== old_a;
+    new_b = value_b !== old_b;
+    if (new_a && value_a !== stepped(old_a, 64))
+      fail($sformatf("correction entry %0d after rst_n in a calibration update: %h, neither old %h nor new %h",
+                     element_a, value_a, old_a, stepped(old_a, 64)));
+    if (new_b && value_b !== stepped(old_b, 64))
+      fail($sformatf("correction entry %0d after rst_n in a calibration update: %h, neither old %h nor new %h",
+                     element_b, value_b, old_b, stepped(old_b, 64)));
+    if (new_b && !new_a)
+      fail($sformatf("rst_n in a calibration update: lane B's element %0d updated, lane A's element %0d not",
+                     element_b, element_a));
+    held_word[SPACE_CORRECTION-1][element_a] = value_a;
+    held_word[SPACE_CORRECTION-1][element_b] = value_b;
+    table_read(SPACE_ACCUMULATOR, element_a, value);
+    expect_value($sformatf("accumulator entry %0d after rst_n in a calibration update", element_a), value, 0);
+    table_read(SPACE_ACCUMULATOR, element_b, value);
+    expect_value($sformatf("accumulator entry %0d after rst_n in a calibration update", element_b), value, 0);
+  endtask
+
+  task automatic test_reset_in_write();
+    int element [2];
+    int index;
+    int updated;
+    int attempts;
+    logic [63:0] previous;
+    logic [63:0] value;
+    watchdog_ns = $realtime + 8.0e6;
+    load_case("basic");
+    element[0] = int'(firings[0][5:0]);
+    element[1] = int'(firings[0][17:12]);
+    if (element[0] == element[1])
+      fail("the basic case's first firing names one receive element on both lanes");
+
+    // every entry of both tables distinct, entry 0 and the first firing's corrections from the case
+    for (int space = SPACE_SEQUENCE; space <= SPACE_CORRECTION; space++)
+      for (int i = 0; i < 64; i++) begin
+        held_word[space-1][i] = fill_word(space, i);
+        table_write(space, i, held_word[space-1][i]);
+      end
+    held_word[SPACE_SEQUENCE-1][0] = seq_table[0][63:0];
+    table_write(SPACE_SEQUENCE, 0, held_word[SPACE_SEQUENCE-1][0]);
+
+    // table writes, rst_n from the last edge up to 23 clk cycles after it
+    for (int space = SPACE_SEQUENCE; space <= SPACE_CORRECTION; space++) begin
+      updated = 0;
+      for (int cycles = 0; cycles < 24; cycles++) begin
+        index = (cycles * 7 + 3) % 64;
+        previous = held_word[space-1][index];
+        write_cut(space, index, cycles, 0.25 * (cycles % 3 + 1));
+        if (held_word[space-1][index] !== previous)
+          updated++;
+      end
+      $display("note: %0d of 24 writes to space %0d cut by rst_n took effect", updated, space);
+      if (updated == 0 || updated == 24)
+        fail($sformatf("the resets did not straddle the moment a write to space %0d takes effect", space));
+    end
+
+    // calibration updates of the first firing's two elements, rst_n from depth 63's arrival on
+    foreach (element[i]) begin
+      held_word[SPACE_CORRECTION-1][element[i]] = corr_table[element[i]][63:0];
+      table_write(SPACE_CORRECTION, element[i], held_word[SPACE_CORRECTION-1][element[i]]);
+    end
+    updated = 0;
+    attempts = 0;
+    for (int cycles = 0; cycles <= 60; cycles += 3) begin
+      previous = held_word[SPACE_CORRECTION-1][element[0]];
+      update_cut(cycles, 0.2 + 0.15 * (cycles / 3 % 4));
+      attempts++;
+      if (held_word[SPACE_CORRECTION-1][element[0]] !== previous)
+        updated++;
+    end
+    $display("note: %0d of %0d calibration updates cut by rst_n had stepped lane A's element", updated, attempts);
+    if (updated == 0 || updated == attempts)
+      fail("the resets did not straddle the calibration update");
+
+    // untouched entries
+    for (int space = SPACE_SEQUENCE; space <= SPACE_CORRECTION; space++)
+      for (int i = 0; i < 64; i++)
+        check_held(space, i, "table after the writes and updates cut by rst_n");
+    for (int i = 0; i < 64; i++) begin
+      table_read(SPACE_ACCUMULATOR, i, value);
+      expect_value($sformatf("accumulator entry %0d after the updates cut by rst_n", i), value, 0);
+    end
+  endtask
+
   // watchdog
   initial begin
     wait (clocks_ready);
-    #(watchdog_ns);
+    while ($realtime < watchdog_ns)
+      #(watchdog_ns - $realtime);
     fail($sformatf("watchdog: run still going at %0.0f ns", watchdog_ns));
     $display("BENCH FAIL");
     $finish;
@@ -1595,6 +1916,10 @@ module pteropod_fes_tb;
     if ($value$plusargs("then=%s", then_name)) begin
       if (then_name == "run_in_bist" && test_name == "bist")
         test_run_in_bist(1'b0);
+      else if (then_name == "firing_gap" && test_name == "reset_clocks")
+        test_firing_gap();
+      else if (then_name == "reset_in_write" && test_name == "spi_reset")
+        test_reset_in_write();
       else
         fail($sformatf("no follow-on test %s after test %s", then_name, test_name));
     end
