@@ -308,6 +308,9 @@ utl::metric_int "globalplace__design__instance__count__reset_tree" $tree_cells
 # estimated slew at every load of the trees
 estimate_parasitics -placement
 dict for {root_name pin_count} $reset_pins {
+  if { [dict exists $root_names $root_name] } {
+    set root_name [dict get $root_names $root_name]
+  }
   set worst 0.0
   set nets [list [$block findNet $root_name]]
   while { [llength $nets] > 0 } {
