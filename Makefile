@@ -15,7 +15,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_HOME=$(FLOW_HOME) \
   WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place flow-ci clean stamps ci cases taps-sweep four-state check-floorplan check-scan \
+.PHONY: synth floorplan place flow-ci clean stamps ci cases taps-sweep four-state table-pins check-floorplan check-scan \
   check-reset-slew gate-distance scan-sim signoff image-placed image-routed
 
 synth: stamps
@@ -43,6 +43,9 @@ cases:
 
 four-state:
 	scripts/four_state_sim.sh
+
+table-pins:
+	scripts/table_pins_sim.sh
 
 check-floorplan: $(RESULTS)/3_place.odb
 	echo "read_db $<; source scripts/check_floorplan.tcl" | $(OPENROAD_CHECK)

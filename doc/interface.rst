@@ -99,8 +99,9 @@ ADC port
 
 Words are sampled on the rising edge of ``adc_clk``. A firing is one word with
 ``adc_frame`` high (the header) followed by exactly 1,024 sample words on the
-next 1,024 ``adc_clk`` cycles, with ``adc_frame`` low. Words outside a firing
-are ignored. The marker is high for one ``adc_clk`` cycle.
+next 1,024 ``adc_clk`` cycles, with ``adc_frame`` low. The next header may
+come on the rising edge of ``adc_clk`` right after a firing's last sample.
+Words outside a firing are ignored. The marker is high for one ``adc_clk`` cycle.
 
 A word reaches the core at the rising edge of ``adc_clk`` after the one that
 samples it, so a firing's last sample is stored only after one more rising
@@ -551,7 +552,9 @@ Resets
 clock, so a domain whose clock is stopped stays in reset. While the core is in
 reset the output port sends no valid slot and the SPI port writes nothing.
 A write is lost if ``rst_n`` falls between the first edge of its transaction
-and the moment the write takes effect. The ADC port accepts no firing until
+and the moment the write takes effect. An ``rst_n`` that falls during a table
+write or a calibration update leaves each entry whole, old or new, and the
+firing's other element may be left without its update. The ADC port accepts no firing until
 the core and ADC sides have both left reset. A marker may come from 1 us after
 ``rst_n`` rises, with ``adc_clk`` running.
 

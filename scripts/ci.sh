@@ -37,6 +37,7 @@ step "reference model self-test" bash -c "cd model && python3 -m unittest -v tes
 step "signoff lock, design, bench, coverage, mutants" \
   signoff_verdict build/ci/signoff_function.log --only lock,design,bench,coverage,mutants --out build/ci/signoff_function
 step "four-state simulation" scripts/four_state_sim.sh
+step "table macro pins under a chip reset" scripts/table_pins_sim.sh
 for proof in tests/formal/*_equiv.sh; do
   step "formal equivalence: $(basename "$proof" .sh)" "$proof"
 done
