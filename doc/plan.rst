@@ -41,7 +41,10 @@ Units
        word with ``correction_valid``, then the 1,024 samples with
        ``sample_valid`` and ``sample_depth``. An accepted firing gives word
        ``w`` of pair ``2 fire_slot + LANE`` holding depth ``4w + j`` in bits
-       ``[16j+15:16j]``, and every firing gives ``done`` after its last sample
+       ``[16j+15:16j]``, and every firing gives ``done`` after its last sample.
+       The next firing's ``fire_start`` and correction word may come while
+       the last samples of the one before are still in the lane, since each
+       stage takes a firing's fields with that firing's first sample
      -
    * - ``calibration``
      - correction table arbitration, window sums, accumulator updates,
@@ -80,6 +83,14 @@ both lanes behind a fixed delay of at least 8 cycles after the header, which
 leaves time to fetch both correction words (at most 6 cycles). Both lanes have
 the same fixed latency, so their words for one depth reach the banks in the
 same cycle.
+
+A header may follow the previous firing's last sample at once, while that
+firing's last samples are still about 18 cycles from the banks. So each
+firing's state travels with its own samples. A first-sample flag runs down the
+sample delay and sets the depth count, the lanes give each stage its own copy
+of the firing's destination and correction word when the first sample reaches
+it, and a two-entry queue in the sequencer holds each firing's close decision
+and status until the lanes report that firing done.
 
 A word of pair ``p`` and word index ``w = depth / 4`` goes to bank
 ``(p + w) mod 8`` at address ``{half, p, w[7:3]}``. For a fixed half this is
