@@ -12,10 +12,12 @@ macros.
 
 Releases 1.0 and 1.1 are signed off. Release 1.2, a new mask set with clock
 gates, a planned bank clock offset, a registered read conflict and a reset
-tree on release 1.1's function, is built on main and is not signed off: its
-last finished whole run met the three goals and failed three sign-off checks,
-which the ECO rounds now answer (below). The whole run of commit 30e1049
-stopped in its route stage on two Metal5 shorts (runs/whole_30e1049.rst).
+tree on release 1.1's function, is built on main and is not signed off. It
+also mends two defects present since release 1.0: a header that follows a
+firing's last sample at once corrupted both firings and their aperture's
+close, and an `rst_n` falling at a table write could write a corrupt entry
+(runs/firing_mends.rst). A new layout run of these mends is under way
+(below).
 
 ![routed chip](doc/images/routed.png)
 
@@ -31,7 +33,7 @@ south side.
 |---|---|---|---|---|
 | 1.0 | ae082bb | first tape-out | `git checkout ae082bb && make signoff NUM_CORES=8 SIGNOFF_ARGS="--record -j 8"` | `SIGNOFF PASS pteropod_fes: 29 passed; not applicable: lock, frozen, rebuilt, levels, record` |
 | 1.1 | f113eb7 | a `CTRL` write that sets `run` during memory BIST is refused; metal-only ECO from a spare cell | `git checkout f113eb7 && make signoff NUM_CORES=8 SIGNOFF_ARGS="--record -j 8"` (release 1.0, then release 1.1 from its database; 1.1's lines in `build/release_signoff.log`) | `SIGNOFF PASS pteropod_fes_1_1: 30 passed; not applicable: lock, rebuilt, levels, record` |
-| 1.2 | not yet (candidate 30e1049, whose whole run stopped in routing; last finished run 864159f) | clock gates, bank clock offset, registered read conflict, reset tree; release 1.1's function | `make signoff NUM_CORES=8 SIGNOFF_ARGS="--record -j 8"` on main | 864159f: `SIGNOFF FAIL pteropod_fes (not signed off): 26 passed; failed: parasitics, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, record` |
+| 1.2 | not yet (candidate 1dd015b, layout run under way; last finished run 864159f, before the mends) | clock gates, bank clock offset, registered read conflict, reset tree; release 1.1's function; headers right after a firing's last sample; table writes under `rst_n` | `make signoff NUM_CORES=8 SIGNOFF_ARGS="--record -j 8"` on main | 864159f: `SIGNOFF FAIL pteropod_fes (not signed off): 26 passed; failed: parasitics, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, record` |
 
 Both signed-off lines are from a whole run of commit f113eb7 in a clean clone
 with an empty build folder (lock is not applicable in a clone without the
@@ -66,13 +68,15 @@ make ci
 
 runs the reference model's self-test, `signoff run signoff/pteropod_fes.toml
 --only lock,design,bench,coverage,mutants`, the four-state simulation, the
-flow through placement, `signoff run --early` and the crossings check on the
+table pins simulation (the bench's chip-reset runs with a check that the
+64x64 table macros' inputs change only at rising `clk` edges), the flow
+through placement, `signoff run --early` and the crossings check on the
 placed database, and the floorplan, scan and spare-cell checks, and ends with
 a line counting the steps that passed and failed. CI calls it from `.ci/run`.
 It also runs the formal equivalence proofs of `tests/formal`, the clock gate
 groups of the synthesized netlist and the reset slew check. From a clean clone
-of commit dcb3378 with an empty `HOME` it gave `19 passed, 0 failed` in 9
-minutes with `NUM_CORES=4`.
+of commit eff0d58 with an empty `HOME` it gave `20 passed, 0 failed` in 19
+minutes with `NUM_CORES=4`, beside a layout run on 8 threads.
 
 ## Build
 
@@ -86,7 +90,7 @@ minutes with `NUM_CORES=4`.
 | `make check-spares`, `check-decap`, `check-utilization`, `check-clock-tree`, `check-delay-cells`, `scan-sim` | the project's own checks on the final database |
 | `make check-clock-tree-cts`, `check-reset-slew`, `gate-distance` | the clock tree, reset slew and gate distances on the tree stage's or placed database |
 | `make pinout`, `feed-points`, `integration-figures`, `image-routed` | generated documents and figures from a database or a whole run |
-| `make cases`, `taps-sweep` | test cases from the reference model; a lane at every `TAPS` from 2 to 6 |
+| `make cases`, `taps-sweep`, `table-pins` | test cases from the reference model; a lane at every `TAPS` from 2 to 6; the table pins simulation |
 
 Every stage is rebuilt when its scripts or settings change in content. An
 ECO round is a variant of its own (`make FLOW_VARIANT=chip_eco gds views
@@ -103,12 +107,11 @@ off.
 ## Open and weaknesses
 
 Release 1.2 is not signed off yet. Its last finished whole run (commit
-864159f, taken up again at 4fbd47f after its first ECO round's query stopped
-on an escaped pin name) met the three goals and gave `SIGNOFF FAIL` on three
-checks, each on one net or leaf (runs/whole_864159f.rst). The ECO query now
-finds and mends each kind (runs/eco_query.rst, "Capacitance, clock slew and
-wires in pieces"); on a test round from that run's final database
-`electrical` and `clocks` passed:
+864159f, before the firing and table-reset mends, taken up again at 4fbd47f)
+met the three goals and gave `SIGNOFF FAIL` on three checks, each on one net
+or leaf (runs/whole_864159f.rst). The ECO query now finds and mends each kind
+(runs/eco_query.rst, "Capacitance, clock slew and wires in pieces"); on a test
+round from that run's final database `electrical` and `clocks` passed:
 
 - `clocks`: four registers of `u_calibration.u_accumulator` saw 0.165 ns of
   clock-pin slew at the typical corner (limit 0.15) behind a `sg13g2_buf_8`
@@ -126,46 +129,58 @@ wires in pieces"); on a test round from that run's final database
   point, for every net, after each of its routes.
 
 Closed on main: release 1.1's function folded into the RTL and specification;
-the 77 clock gates (3,314 of 4,931 registers, doc/plan.rst, Release 1.2), with
-the bench passing 12 of 12 runs, coverage 99.1% of lines and 97.7% of
-branches, mutants 26 of 30 and 18 of 20, and formal equivalence of every gated
-unit against its earlier form (`tests/formal`; the lane's proof is an
-induction only, since its bounded check from reset does not finish); the
-review findings R11 to R14 (doc/design_review.rst); the reset trees; the clock
-tree through the gates, with every macro clock pin on the ungated tree
-(runs/clock_schedule.rst); CI through placement.
+the 77 clock gates (doc/plan.rst, Release 1.2); the review findings R11 to
+R14 (doc/design_review.rst); the reset trees; the clock tree through the
+gates, with every macro clock pin on the ungated tree
+(runs/clock_schedule.rst); CI through placement. The mends of the two
+defects of release 1.0 (runs/firing_mends.rst): each firing's depth,
+destination, correction word, close decision and status now travel with its
+own samples, and the registers that drive or form the table macros' inputs
+take the domain reset at a `clk` edge or have none. The bench's new
+`firing_gap` test failed on the earlier RTL and passes, the table pins
+simulation failed on the earlier RTL at the first mid-cycle reset and passes,
+and `signoff run --only lock,design,bench,coverage,mutants` passed all five
+on the mended RTL. The specification now states the select bound from the
+sampling `adc_clk` edge, the sequence table's read of each entry, and nine
+rules it had left to the reader.
 
 Open for release 1.2:
 
+- The new layout run of the mends: `make signoff NUM_CORES=8
+  SIGNOFF_ARGS="--record -j 8"` of commit 1dd015b's flow inputs, started in
+  the main build folder once the RTL was final and restarted twice at its
+  placement stage for the reset trees (commits a804feb, 3987800, 1dd015b). It
+  is not one uninterrupted run from an empty folder.
 - Hold delay cells at the bank and table inputs: 1,422 against the target of
-  900, a goal missed after three attempts and listed in signoff/pending
-  (`delay-cells`), so `make check-delay-cells` reports it as OPEN, a listed
-  miss. The attempts (the memory clock offset, the gates' launch lead at the
-  memory inputs, the memory inputs' own repair margin) reached 1,088 at best,
-  on an earlier 62-gate netlist; the skew limit caps the offset, and the fast
-  corner gets half of it (runs/clock_schedule.rst).
-- Six mutant survivors stand in signoff/pending with the test each needs; the
-  bench is locked in this release.
-- No whole `make signoff` from an empty build folder has run uninterrupted
-  to its end on one commit of release 1.2. The run of commit 30e1049
-  (runs/whole_30e1049.rst) stopped in its route stage after 3 h 33 min: the
-  detailed routes after its three antenna rounds took about an hour each,
-  and the last left two Metal5 shorts with the supply stripes at the
-  accumulator macro's east edge, on which the stage stops. The run of
-  864159f cleared the same rounds at once; the cause was not looked into.
-  So the ECO findings of 30e1049 have run only on a test round.
+  900 on the run of 864159f, a goal missed after three attempts and listed in
+  signoff/pending (`delay-cells`), so `make check-delay-cells` reports it as
+  OPEN, a listed miss (runs/clock_schedule.rst).
+- Six mutant survivors stand in signoff/pending with the test each needs or
+  the reason none is known; one is new with the mends (`mutant-0`).
 
 Weaknesses:
 
-- The bench runs `test=bist` as the first part of `test=bist,then=run_in_bist`,
-  since the sign-off command takes twelve runs at most (signoff/pending; tried
-  again with version 1.6d: "bench/runs: 13 runs (at most 12)").
+- The clock-gate proofs of `sequencer`, `correction_lane`, `calibration` and
+  `spi_regs` are of commit bbe18dd, the revision they were written for; the
+  mended units' gates are simulated by the bench and not proved. The other
+  four proofs are of the present RTL.
+- The table pins check runs in the project's own simulation only, since the
+  sign-off bench may not bind into the design, and the kit's macro model
+  samples its pins at the clock edge, so no simulation shows a corrupt word
+  itself. An `rst_n` that falls within a register's setup window can leave a
+  table enable unsettled for up to one `clk` cycle before the macro samples
+  it. The BIST pins still clear at once if `rst_n` falls during BIST, when
+  the tables hold test patterns.
+- The sequencer's queue holds two firings in flight, which the 1,024-cycle
+  firing allows; a dropped closing header with two firings ahead of it would
+  close at once.
+- The bench runs three tests as the second part of another run, since the
+  sign-off command takes twelve runs at most (signoff/pending; tried again
+  with version 1.6d in this release: "bench/runs: 15 runs (at most 12)").
 - The hold repair at the memory inputs rests on an estimate error measured on
   release 1.1's tree.
-- The routed slow `clk` skew is 0.559 ns against the 0.6 ns limit (0.460 ns at
-  the tree stage), and the memory clock offset falls to 0.107 ns at one macro.
-- The reset slew check reads 1.070 ns on release 1.0's final database with its
-  extracted parasitics, where the release 1.0 reports gave 0.74 ns; the
+- The reset slew check read 1.070 ns on release 1.0's final database with
+  its extracted parasitics, where the release 1.0 reports gave 0.74 ns; the
   difference was not traced (runs/reset_tree.rst).
 - `flow/hold.tcl` keeps the memory inputs out of the first hold repair with a
   `set_false_path -hold` that it removes before their own repair; the mode
@@ -175,9 +190,15 @@ Weaknesses:
   reset trees' dont_touch nets for their diodes.
 - A soft reset during a calibration update can leave one element without its
   update (stated in doc/interface.rst).
-- The route stage's antenna rounds leave a net or two to the first ECO round
-  (runs/antenna_rounds.rst); an ECO round with resizes once left a Metal5
-  short, which the stage stops on but does not avoid (runs/eco_setup.rst).
+- The route stage's antenna rounds can leave markers: on 30e1049 two Metal5
+  shorts with the supply at the accumulator macro's east edge
+  (runs/whole_30e1049.rst). The stage now takes the marked signal nets'
+  wires out and routes them again, twice at most, before it stops on any
+  marker; the cause of the shorts was not looked into.
+
+The edit lists in `eco/` are those of the ECO rounds on the `base` variant
+(runs/eco_base.rst, `make eco` at commit 52df504). Release 1.1's ECO scripts
+run at commit f113eb7. Neither is part of the build or CI on main.
 
 ## Documents
 
