@@ -439,6 +439,77 @@ namespace eval eco {
 
   # Another master of the cell's footprint in its place, larger for setup. The cell stays where it
   # is; the ECO's legalizer moves it if it no longer fits there.
+  # A clock leaf already at the largest buffer whose sinks lie in two groups far apart: the group
+  # away from the buffer goes to a second buffer of the same master, fed from the same parent net
+  # and placed at that group's centre, so that both keep one buffer level. The sinks are split at
+  # the widest gap along the longer side of their box.
+  proc split_leaf { name } {
+    variable serial
+    set inst [find_inst $name]
+    set master [$inst getMaster]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    if { $input == "NULL" || $output == "NULL" || [$output getSigType] != "CLOCK" } {
+      error "eco: $name is no clock buffer with both pins connected"
+    }
+    if { [$inst isDoNotTouch] || [llength [$output getBTerms]] > 0 } {
+      error "eco: $name is dont_touch or drives a port"
+    }
+    set sinks {}
+    foreach iterm [$output getITerms] {
+      if { [$iterm isInputSignal] } {
+        lassign [$iterm getAvgXY] found x y
+        if { !$found } {
+          lassign [[$iterm getInst] getLocation] x y
+        }
+        lappend sinks [list $x $y $iterm]
+      }
+    }
+    if { [llength $sinks] < 2 } {
+      error "eco: $name drives [llength $sinks] sinks, too few to split"
+    }
+    set xs [lsort -integer [lmap sink $sinks { lindex $sink 0 }]]
+    set ys [lsort -integer [lmap sink $sinks { lindex $sink 1 }]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $sinks]
+    set gap -1
+    set split 0
+    for { set i 1 } { $i < [llength $sorted] } { incr i } {
+      set step [expr {[lindex $sorted $i $axis] - [lindex $sorted [expr {$i - 1}] $axis]}]
+      if { $step > $gap } {
+        set gap $step
+        set split $i
+      }
+    }
+    set low [lrange $sorted 0 [expr {$split - 1}]]
+    set high [lrange $sorted $split end]
+    lassign [$inst getLocation] buffer_x buffer_y
+    set buffer_at [expr {$axis == 0 ? $buffer_x : $buffer_y}]
+    set cut [expr {([lindex $low end $axis] + [lindex $high 0 $axis]) / 2}]
+    set far [expr {$buffer_at < $cut ? $high : $low}]
+    set x [expr {round([tcl::mathop::+ {*}[lmap sink $far { lindex $sink 0 }]] / double([llength $far]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap sink $far { lindex $sink 1 }]] / double([llength $far]))}]
+
+    set new [odb::dbInst_create [block] $master eco_leaf_[incr serial]]
+    set new_net [odb::dbNet_create [block] eco_leaf_net_$serial]
+    $new_net setSigType CLOCK
+    [$new findITerm A] connect $input
+    [$new findITerm X] connect $new_net
+    foreach sink $far {
+      set iterm [lindex $sink 2]
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+    $new setLocation $x $y
+    $new setPlacementStatus PLACED
+    mark $input
+    mark $output
+    mark $new_net
+    note "split_leaf $name: [llength $far] of [llength $sinks] sinks, [format %.1f [ord::dbu_to_microns $gap]] um\
+      apart from the rest, to [$new getName] ([$master getName]) at\
+      ([format %.1f [ord::dbu_to_microns $x]], [format %.1f [ord::dbu_to_microns $y]]) um"
+  }
+
   proc resize { name master_name } {
     set inst [find_inst $name]
     set master [[ord::get_db] findMaster $master_name]

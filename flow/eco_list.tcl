@@ -451,6 +451,12 @@ if { [llength $clock_slews] > 0 } {
 foreach clock_slew $clock_slews {
   lassign $clock_slew cell master larger slew sink state
   set text [format "%s (%s) gives %s %.3f ns of slew" $cell $master $sink $slew]
+  if { $state == "largest" } {
+    puts "# $text, already the largest buffer: its far sinks go to a second one"
+    puts "eco::split_leaf [list $cell]"
+    incr edits
+    continue
+  }
   if { $state != "free" } {
     puts "# open: clock slew $text, $state"
     continue
