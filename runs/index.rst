@@ -498,3 +498,13 @@ Area is standard cells without fill, in um2.
      - 2 markers
      - 
      - whole_30e1049
+   * - release 1.2 candidate with the firing and table-reset mends, ``make signoff`` in the main build folder
+     - 1dd015b, ECO a968824
+     - sign-off of ECO round 2 (first pass: clocks failed on three clock pins behind one leaf; second pass after the leaf split under way)
+     - not read
+     - 
+     - not read
+     - 0 at global route
+     - 0 markers
+     - 
+     - layout_mends
