@@ -500,7 +500,7 @@ Area is standard cells without fill, in um2.
      - whole_30e1049
    * - release 1.2 candidate with the firing and table-reset mends, ``make signoff`` in the main build folder
      - 1dd015b, ECO a968824
-     - sign-off of ECO round 2 (first pass: clocks failed on three clock pins behind one leaf; second pass after the leaf split under way)
+     - sign-off of ECO round 2: 29 passed; goals failed (cell area 669,808 um2, setup slack +0.101 ns)
      - not read
      - 
      - not read

@@ -71,3 +71,43 @@ leaf: the far group goes to a second ``sg13g2_buf_16`` on the same parent
 net at that group's centre (commit a968824). The make was started again and
 took up from the route stage's database, so only the ECO rounds, GDS, views
 and sign-off ran again.
+
+The second sign-off, on the database of ECO round 2 with the leaf split
+(``eco: split_leaf clkbuf_3_4_0_clk_gated_49: 3 of 6 sinks, 252.8 um apart
+from the rest, to eco_leaf_48``), passed ``clocks`` and failed two goals::
+
+    PASS  clocks       38 of 38 items passed, 595 s
+    PASS  drc          3 of 3 items passed, 2371 s
+    FAIL  goals        4 of 6 items passed, 0 s
+            fail cell_area_um2: 6.6981e+05 (at most 6.6e+05)
+            fail setup_slack_ns: 0.10067 (at least 0.136)
+    SIGNOFF FAIL pteropod_fes (not signed off): 29 passed; failed: goals; not applicable: frozen, rebuilt, levels, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 864159f (before the mends)
+     - this run
+   * - ``cell_area_um2``
+     - 653,090
+     - 669,808
+   * - ``setup_slack_ns``
+     - +0.214
+     - +0.101
+   * - ``power_mw``
+     - 78.9
+     - 79.602
+   * - ``hold_slack_ns``
+     -
+     - +0.040
+   * - ``synth_cells``
+     -
+     - 32,654
+
+The area and slack misses were not looked into: neither the paths behind the
+setup slack nor the area by unit were read. The figures that ``--record``
+wrote to runs/signoff.csv were not kept, since that file holds the signed-off
+release's record. The project's own steps after the sign-off (BIST power,
+four-state and scan simulations, the checks on the final database) were
+stopped unread.

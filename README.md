@@ -33,7 +33,7 @@ south side.
 |---|---|---|---|---|
 | 1.0 | ae082bb | first tape-out | `git checkout ae082bb && make signoff NUM_CORES=8 SIGNOFF_ARGS="--record -j 8"` | `SIGNOFF PASS pteropod_fes: 29 passed; not applicable: lock, frozen, rebuilt, levels, record` |
 | 1.1 | f113eb7 | a `CTRL` write that sets `run` during memory BIST is refused; metal-only ECO from a spare cell | `git checkout f113eb7 && make signoff NUM_CORES=8 SIGNOFF_ARGS="--record -j 8"` (release 1.0, then release 1.1 from its database; 1.1's lines in `build/release_signoff.log`) | `SIGNOFF PASS pteropod_fes_1_1: 30 passed; not applicable: lock, rebuilt, levels, record` |
-| 1.2 | not yet (candidate a968824, layout run at its second sign-off; last finished run 864159f, before the mends) | clock gates, bank clock offset, registered read conflict, reset tree; release 1.1's function; headers right after a firing's last sample; table writes under `rst_n` | `make signoff NUM_CORES=8 SIGNOFF_ARGS="--record -j 8"` on main | 864159f: `SIGNOFF FAIL pteropod_fes (not signed off): 26 passed; failed: parasitics, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, record` |
+| 1.2 | not yet (candidate a968824: 29 passed, goals failed on area and setup slack; last finished run 864159f, before the mends) | clock gates, bank clock offset, registered read conflict, reset tree; release 1.1's function; headers right after a firing's last sample; table writes under `rst_n` | `make signoff NUM_CORES=8 SIGNOFF_ARGS="--record -j 8"` on main | 864159f: `SIGNOFF FAIL pteropod_fes (not signed off): 26 passed; failed: parasitics, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, record` |
 
 Both signed-off lines are from a whole run of commit f113eb7 in a clean clone
 with an empty build folder (lock is not applicable in a clone without the
@@ -147,14 +147,18 @@ rules it had left to the reader.
 Open for release 1.2:
 
 - The new layout run of the mends (runs/layout_mends.rst): `make signoff
-  NUM_CORES=8 SIGNOFF_ARGS="--record -j 8"` of commit 1dd015b's flow inputs
-  in the main build folder, restarted twice at its placement stage for the
-  reset trees. Its first sign-off passed 20 checks and failed `clocks` on
-  three clock pins behind one `sg13g2_buf_16` leaf (178.71 ps at the typical
-  corner, limit 150). On that database `drc`, `ir`, `power`, `routing`,
-  `macros` and `rtl` passed in a separate run. The ECO now splits such a leaf
-  (commit a968824), and the make, taken up from the route stage, is at its
-  second sign-off. It is not one uninterrupted run from an empty folder.
+  NUM_CORES=8 SIGNOFF_ARGS="--record -j 8"` in the main build folder, flow
+  inputs of commit 1dd015b to the route stage and ECO scripts of a968824,
+  restarted twice at its placement stage for the reset trees, so not one
+  uninterrupted run from an empty folder. Its first sign-off failed `clocks`
+  on three clock pins behind one `sg13g2_buf_16` leaf; the ECO now splits
+  such a leaf. The second sign-off gave `SIGNOFF FAIL pteropod_fes (not
+  signed off): 29 passed; failed: goals`: every check of the specification
+  passed (DRC, LVS, slack, clocks, electrical, power 79.602 mW, IR, gatesim,
+  mutants among them), and two release 1.2 goals were missed, standard-cell
+  area 669,810 um2 (goal 660,000 at most; 653,090 on 864159f, before the
+  mends) and worst setup slack +0.101 ns (goal +0.136 at least; +0.214 on
+  864159f). Neither miss was looked into in this stop.
 - Hold delay cells at the bank and table inputs: 1,422 against the target of
   900 on the run of 864159f, a goal missed after three attempts and listed in
   signoff/pending (`delay-cells`), so `make check-delay-cells` reports it as
