@@ -16,8 +16,9 @@ tree on release 1.1's function, is built on main and is not signed off. It
 also mends two defects present since release 1.0: a header that follows a
 firing's last sample at once corrupted both firings and their aperture's
 close, and an `rst_n` falling at a table write could write a corrupt entry
-(runs/firing_mends.rst). A new layout run of these mends is under way
-(below).
+(runs/firing_mends.rst). The layout run of these mends passed every
+sign-off check of the specification and missed two release 1.2 goals, area
+and setup slack (below).
 
 ![routed chip](doc/images/routed.png)
 
