@@ -510,6 +510,63 @@ namespace eval eco {
       ([format %.1f [ord::dbu_to_microns $x]], [format %.1f [ord::dbu_to_microns $y]]) um"
   }
 
+  # Tie cells joined (flow/eco_ties.tcl): each pin of PINS leaves the net of its own tie cell for the
+  # net of the tie cell KEEP, of the same master, and a tie cell left without a load is taken out
+  # with its net. The kept net may drive eight loads at most, the liberty's fanout limit.
+  proc merge_ties { keep pins } {
+    set tie [find_inst $keep]
+    set master [[$tie getMaster] getName]
+    if { ![string match sg13g2_tie* $master] } {
+      error "eco: $keep is no tie cell ($master)"
+    }
+    set net {}
+    foreach iterm [$tie getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set net [$iterm getNet]
+      }
+    }
+    if { $net == {} || $net == "NULL" } {
+      error "eco: tie cell $keep drives no net"
+    }
+    set taken 0
+    foreach pin $pins {
+      set iterm [find_iterm $pin]
+      set old [$iterm getNet]
+      if { $old == "NULL" || $old == $net } {
+        error "eco: $pin is not on a tie net of its own"
+      }
+      set other [driver $old]
+      if { [[$other getMaster] getName] != $master } {
+        error "eco: $pin is driven by [$other getName] ([[$other getMaster] getName]), not by a $master"
+      }
+      mark $old
+      $iterm disconnect
+      $iterm connect $net
+      set loads 0
+      foreach left [$old getITerms] {
+        if { [$left isInputSignal] } {
+          incr loads
+        }
+      }
+      if { $loads == 0 && [llength [$old getBTerms]] == 0 } {
+        odb::dbInst_destroy $other
+        odb::dbNet_destroy $old
+        incr taken
+      }
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        incr loads
+      }
+    }
+    if { $loads > 8 } {
+      error "eco: tie net [$net getName] of $keep would drive $loads loads, over the fanout limit of 8"
+    }
+    mark $net
+    note "merge_ties $keep: [llength $pins] pins onto [$net getName] ($loads loads), $taken tie cells taken out"
+  }
+
   proc resize { name master_name } {
     set inst [find_inst $name]
     set master [[ord::get_db] findMaster $master_name]

@@ -5,14 +5,14 @@
 # one session each (flow/eco_find.tcl), and flow/eco_list.tcl makes a first list from the findings;
 # the sessions run again with that list applied, and the misses left add to the list. A third pass
 # times the final list as the forecast of the round. Environment: NUM_CORES sessions at a time,
-# HOLD_MARGIN, SETUP_MARGIN, FLOW_HOME, PDK_ROOT.
+# HOLD_MARGIN, SETUP_MARGIN, TIE_FANOUT, TIE_SPAN, TIE_REACH, FLOW_HOME, PDK_ROOT.
 set -euo pipefail
 source=$1
 query=$2
 list=$3
 root=$(cd "$(dirname "$0")/.." && pwd)
 platform=$FLOW_HOME/platforms/ihp-sg13g2
-export HOLD_MARGIN SETUP_MARGIN FLOW_HOME PDK_ROOT
+export HOLD_MARGIN SETUP_MARGIN TIE_FANOUT TIE_SPAN TIE_REACH FLOW_HOME PDK_ROOT
 
 # The cells that the flow may not use, which no resize may take: the design's list and the
 # platform's additions, as ORFS joins them.
@@ -94,5 +94,10 @@ if grep -q '^eco::' "$query/list_first.tcl"; then
 else
   cp "$query/list_first.tcl" "$query/list.tcl"
 fi
+# tie cells that one tie cell can drive, joined (flow/eco_ties.tcl); they change no timed path
+ODB=$source/6_final.odb EDITS="$query/ties.tcl" openroad -no_init -no_splash -threads 1 -exit \
+  "$root/flow/eco_ties.tcl" >"$query/ties.log" 2>&1 || { tail -5 "$query/ties.log"; echo "eco_find: FAIL ties"; exit 1; }
+grep "^eco_ties:" "$query/ties.log"
+{ echo; cat "$query/ties.tcl"; } >>"$query/list.tcl"
 cp "$query/list.tcl" "$list"
 echo "eco_find: $(grep -c '^eco::' "$list" || true) edits in $list"
