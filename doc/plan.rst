@@ -606,16 +606,22 @@ The bank request enable is a superset of the bank's ``bank_enable``, which
 also needs ``issue``, so no gate enable lies on the scheduler's path (finding
 R11). A held address or write word is harmless because the macro reads its
 pins only with ``A_MEN`` or a BIST enable. Every gated unit is proved equal to
-its form without the gate, cycle for cycle after reset (``tests/formal``).
-``aperture_memory``, ``sequencer`` and ``mbist_controller`` are proved against
-the ungated RTL. ``correction_lane``, ``calibration``, ``spi_regs``,
-``output_formatter`` and ``adc_capture`` are proved against their form at
-commit 41f17ee, which gated only their correction word, window sums, update
-step, read data, configuration, counters and FIFO entries. In both forms every
+a baseline form, cycle for cycle after reset (``tests/formal``).
+``aperture_memory`` and ``mbist_controller`` are proved against the ungated
+RTL, and ``output_formatter`` and ``adc_capture`` against their form at commit
+41f17ee, which gated only their FIFO entries. ``sequencer``,
+``correction_lane``, ``calibration`` and ``spi_regs`` are proved against
+reference forms in ``tests/formal/reference``. Each is the unit at commit
+41f17ee (3d08cbf for ``sequencer``) with the function of the present RTL, and
+the registers that the present RTL gates load there on their own conditions.
+Of these only ``calibration`` and ``spi_regs`` keep gates of 41f17ee (window
+sums, update step, read data, configuration and counters). In both forms every
 register behind a gate is modelled as a register that loads on the gate's
-enable. The lane's proof, at the chip's two taps, is an induction only, because its
-bounded check from reset does not finish on the multipliers. ``adc_capture``'s proof steps both of
-its clocks together, so it does not cover their phase.
+enable, so a gate that the baseline form already has is not proved. The
+lane's proof, at the chip's two taps, checks 4 cycles from reset, the depth of
+its induction, because a longer bounded check does not finish on the
+multipliers. ``adc_capture``'s proof steps both of its clocks together, so it
+does not cover their phase.
 
 In synthesis (``make synth``) the gates of the delay lines, histories, packing
 and depth registers, ``correction_a``, the element and SPI holding registers,

@@ -1,11 +1,9 @@
 #!/usr/bin/env bash
+# The present RTL against its reference form, in which the element and correction_a registers load
+# on their own conditions without a gate. The gates of the window sums and the update step are in
+# both forms and modelled alike, so this proof does not cover them.
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 source tests/formal/gated_unit_equiv.bash
 
-# The firing and table-reset mends changed this unit's function after its clock gates were proved,
-# so the proof is of the revision that it was written for, REVISED_COMMIT. The mended revision's
-# gates are simulated by the bench and not proved.
-export REVISED_COMMIT=${REVISED_COMMIT-bbe18dd}
-
-gated_unit_equiv calibration "${BASELINE:-41f17ee}" "rst_n" "sram_64x64" ""
+gated_unit_equiv calibration "${BASELINE:-tests/formal/reference/calibration.sv}" "rst_n" "sram_64x64" ""

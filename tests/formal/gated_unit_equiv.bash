@@ -1,22 +1,23 @@
-# Sourced by the unit proofs: equivalence of one unit against its form at a baseline commit, in the
-# functional modes (scan_enable low), with the registers behind clock gates modelled by
-# clock_gate_model.tcl in both forms. Cycle for cycle after reset, for FROM_RESET_CYCLES (6) cycles
-# from reset and then by induction over 4 cycles. Every clock steps together, so a unit on two clocks is proved with its
-# clocks in phase only.
+# Sourced by the unit proofs: equivalence of one unit against a baseline form, in the functional modes
+# (scan_enable low), with the registers behind clock gates modelled by clock_gate_model.tcl in both
+# forms. BASELINE is a file holding the unit's reference form, or a commit whose rtl/UNIT.sv is taken.
+# Cycle for cycle after reset, for FROM_RESET_CYCLES (6) cycles from reset and then by induction over
+# 4 cycles. Every clock steps together, so a unit on two clocks is proved with its clocks in phase only.
 #   gated_unit_equiv UNIT BASELINE "RESETS" "BLACK_BOXES" "EXTRA_FILES"
 gated_unit_equiv() {
   local unit=$1 baseline=$2 resets=$3 black_boxes=$4 extra_files=$5
   local revised=${REVISED:-rtl/$unit.sv}
   local out=${EQUIV_OUT:-build/formal/$unit}
-  local form=$revised
+  local reference=$baseline
   mkdir -p "$out"
-  if [ -n "${REVISED_COMMIT:-}" ]; then
-    git show "$REVISED_COMMIT:rtl/$unit.sv" >"$out/${unit}_revised.sv"
-    revised=$out/${unit}_revised.sv
-    form="$unit at $REVISED_COMMIT"
+
+  if [ -f "$baseline" ]; then
+    cp "$baseline" "$out/${unit}_baseline.sv"
+  else
+    git show "$baseline:rtl/$unit.sv" >"$out/${unit}_baseline.sv"
+    reference="$baseline's"
   fi
 
-  git show "$baseline:rtl/$unit.sv" >"$out/${unit}_baseline.sv"
   cat >"$out/sg13g2_slgcp_1.sv" <<'VERILOG'
 (* blackbox *)
 module sg13g2_slgcp_1 (output GCLK, input GATE, input CLK, input SCE);
@@ -78,9 +79,9 @@ TCL
   if timeout 1200 yosys -q -l "$out/equiv.log" -c "$out/equiv.tcl" >/dev/null 2>&1; then
     grep -E "register cells behind clock gates|from-reset check|Of those cells" "$out/equiv.log" | sed 's/^ *//'
     if [ "${FROM_RESET_CYCLES:-6}" -gt 0 ]; then
-      echo "EQUIV PASS: $form equals $baseline's"
+      echo "EQUIV PASS: $revised equals $reference"
     else
-      echo "EQUIV PASS (induction only, no bounded check from reset): $form equals $baseline's"
+      echo "EQUIV PASS (induction only, no bounded check from reset): $revised equals $reference"
     fi
   else
     grep -E "ERROR|FAIL|unproven|failed" "$out/equiv.log" | head -20 || true

@@ -1,26 +1,25 @@
 #!/usr/bin/env bash
-# Equivalence of sequencer against its form with the sequence table's request registers loaded every
-# cycle, with the table wrapper and the marker synchronizer cut out as black boxes: each output and
-# every wrapper input except request_load must match, cycle for cycle after reset. request_load is
-# proved separately to be high in every cycle with the table's enable.
+# Equivalence of the present sequencer against its reference form, which has the same function with
+# the sequence table's request registers loaded every cycle, with the table wrapper and the marker
+# synchronizer cut out as black boxes: each output and every wrapper input except request_load must
+# match, cycle for cycle after reset. request_load is proved separately to be high in every cycle
+# with the table's enable. BASELINE may also name a commit whose rtl/sequencer.sv is taken.
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
-baseline=${BASELINE:-3d08cbf}
+baseline=${BASELINE:-tests/formal/reference/sequencer.sv}
+revised=${REVISED:-rtl/sequencer.sv}
 out=${EQUIV_OUT:-build/formal/sequencer}
 mkdir -p "$out"
 
-# The firing and table-reset mends changed this unit's function after its clock gates were proved,
-# so the proof is of the revision that it was written for, REVISED_COMMIT. The mended revision's
-# gates are simulated by the bench and not proved.
-revised_commit=${REVISED_COMMIT-bbe18dd}
-revised=${REVISED:-rtl/sequencer.sv}
-if [ -n "$revised_commit" ]; then
-  git show "$revised_commit:rtl/sequencer.sv" >"$out/sequencer_revised.sv"
-  revised=$out/sequencer_revised.sv
+reference=$baseline
+if [ -f "$baseline" ]; then
+  cp "$baseline" "$out/sequencer_baseline.sv"
+else
+  git show "$baseline:rtl/sequencer.sv" >"$out/sequencer_baseline.sv"
+  reference="$baseline's"
 fi
 
-git show "$baseline:rtl/sequencer.sv" >"$out/sequencer_baseline.sv"
 for unit in sram_64x64 synchronizer; do
   { echo "(* blackbox *)"; sed -n '1,/^);/p' "rtl/$unit.sv"; echo endmodule; } >"$out/${unit}_ports.sv"
 done
@@ -83,7 +82,7 @@ YOSYS
 
 if yosys -q -l "$out/equiv.log" "$out/equiv.ys" >/dev/null 2>&1; then
   grep -E "Of those cells" "$out/equiv.log" | sed 's/^ *//'
-  echo "EQUIV PASS: sequencer${revised_commit:+ at $revised_commit} equals $baseline's, and request_load covers the table enable"
+  echo "EQUIV PASS: $revised equals $reference, and request_load covers the table enable"
 else
   grep -E "ERROR|FAIL|unproven" "$out/equiv.log" | head -20
   echo "EQUIV FAIL: see $out/equiv.log"

@@ -1,11 +1,9 @@
 #!/usr/bin/env bash
+# The present RTL against its reference form, in which the held command and write words load on
+# their toggle's change without a gate. The gates of the read data, the calibration registers and the
+# counters are in both forms and modelled alike, so this proof does not cover them.
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 source tests/formal/gated_unit_equiv.bash
 
-# The firing and table-reset mends changed this unit's function after its clock gates were proved,
-# so the proof is of the revision that it was written for, REVISED_COMMIT. The mended revision's
-# gates are simulated by the bench and not proved.
-export REVISED_COMMIT=${REVISED_COMMIT-bbe18dd}
-
-gated_unit_equiv spi_regs "${BASELINE:-41f17ee}" "rst_n" "" "rtl/synchronizer.sv"
+gated_unit_equiv spi_regs "${BASELINE:-tests/formal/reference/spi_regs.sv}" "rst_n" "" "rtl/synchronizer.sv"

@@ -169,10 +169,11 @@ Open for release 1.2:
 
 Weaknesses:
 
-- The clock-gate proofs of `sequencer`, `correction_lane`, `calibration` and
-  `spi_regs` are of commit bbe18dd, the revision they were written for; the
-  mended units' gates are simulated by the bench and not proved. The other
-  four proofs are of the present RTL.
+- The clock-gate proofs of `calibration`, `spi_regs`, `output_formatter` and
+  `adc_capture` compare the present RTL with a form that already has the
+  gates of commit 41f17ee (window sums, update step, read data, calibration
+  registers, counters and FIFO entries). Those gates are modelled alike in
+  both forms, so no proof compares them with an ungated form.
 - The table pins check runs in the project's own simulation only, since the
   sign-off bench may not bind into the design, and the kit's macro model
   samples its pins at the clock edge, so no simulation shows a corrupt word
