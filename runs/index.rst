@@ -508,3 +508,13 @@ Area is standard cells without fill, in um2.
      - 0 markers
      - 
      - layout_mends
+   * - release 1.2, the same build folder, both ECO rounds again with tie cells joined and a setup margin of 0.17 ns
+     - 1dd015b, ECO fdad5f8
+     - ``SIGNOFF PASS pteropod_fes: 30 passed``; every project step after it passed; ``make check-reset-slew`` by hand FAIL (1.574 ns at one reset tree buffer)
+     - +0.187
+     - 0
+     - +0.040
+     - 0 at global route
+     - 0 markers
+     - 658,825
+     - layout_mends

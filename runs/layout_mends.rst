@@ -105,9 +105,114 @@ from the rest, to eco_leaf_48``), passed ``clocks`` and failed two goals::
      -
      - 32,654
 
-The area and slack misses were not looked into: neither the paths behind the
-setup slack nor the area by unit were read. The figures that ``--record``
-wrote to runs/signoff.csv were not kept, since that file holds the signed-off
-release's record. The project's own steps after the sign-off (BIST power,
-four-state and scan simulations, the checks on the final database) were
-stopped unread.
+At this sign-off the misses had not been read (they are, in "The two goals"
+below). The figures that ``--record`` wrote to runs/signoff.csv were not
+kept, and the project's own steps after the sign-off were stopped unread.
+
+The two goals
+-------------
+
+Read on the second sign-off's reports and the final database of ECO round 2
+(commit fc6f95b's run):
+
+- Setup. One endpoint lay under +0.136 ns at the slow corner:
+  ``u_calibration.u_accumulator.read_data[23]`` from the accumulator's
+  ``A_DOUT[23]``, +0.101 ns; the next was +0.239 ns
+  (``u_aperture_memory.slot_sample[4]``). The accumulator faces its pins
+  south into the calibration channel, while 21 of its 64 read registers were
+  placed north of it, next to their loads; ``A_DOUT[23]`` reached its
+  register round the 784 um macro through ten ``wire*`` buffers (2.05 ns of
+  the 8.333 ns period, after the macro's 5.5 ns clock-to-output). The ECO
+  query of round 1 read the worst setup as +0.103 ns as routed (at
+  ``u_calibration.u_correction_table.address_q[5]``); after round 1 routed
+  the memory pins' nets again, round 2's query read ``read_data[23]`` at
+  -0.009 ns and resized it to just above its margin of 0.1 ns.
+- Area. By class on that database: registers 329,136 um2 (5,215 cells),
+  logic 202,442, buffers 44,536, clock buffers 41,455, delay cells 33,456,
+  tie cells 14,624 (2,015 cells), clock gates 2,498. Of the tie cells 1,419
+  each held one SRAM bit-mask or delay pin and 444 the reset pin of one
+  register without a reset: the floorplan's tie repair gives every tied input
+  a cell of its own. Against 864159f, synthesis of the mended RTL (``make
+  synth``, 27 s, compared with the same step at 864159f) gave 12,110 um2
+  more: 138 more registers (each lane 58 for the pending copies of its
+  firing's fields and correction word, the sequencer 18 for its queue,
+  calibration 3) and 2,950 um2 more buffers.
+
+Mends, as ECO scripts (commit fdad5f8):
+
+- ``flow/eco_ties.tcl`` joins tie cells that each hold one input: one SRAM's
+  tied pins in runs along its pin edge of at most eight pins within 40 um,
+  and other tied inputs within 30 um of a group's first load, at most eight
+  a tie cell (the liberty's fanout limit). ``eco::merge_ties`` moves the loads
+  and takes out the tie cells left without one. Applied in memory to the
+  database above it took out 1,530 of 1,869 such cells, 669,808 to 658,703
+  um2.
+- The query's setup margin rises from 0.1 to 0.17 ns, so that the rounds
+  resize for the goal with room for the next route.
+
+ECO rounds again
+----------------
+
+``make signoff NUM_CORES=8 SIGNOFF_ARGS="--record -j 8"`` at commit fdad5f8,
+in the same build folder: the flow's stages were unchanged and kept, and both
+ECO rounds ran again from the route stage's database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Edits and figures (the rounds' own lines)
+   * - 1 (30 min 26 s)
+     - 317 tie groups, 1,530 tie cells taken out; 16 buffers at driver pins
+       over 90% of their capacitance limit; 29 delay cells for hold (ADC
+       capture and memory inputs); the clock leaf split; one buffer resized
+       for setup (``place9380``, from +0.103 ns at
+       ``u_calibration.u_correction_table.address_q[5]``). ``eco: cells 48
+       added, 3 resized, 0 moved, 1530 removed; 753 nets to reroute``; two
+       antenna rounds, 0 nets left; one wire rejoined
+   * - 2 (11 min 49 s)
+     - as routed, ``read_data[23]`` again -0.015 ns; ``wire13587`` to
+       ``sg13g2_buf_16`` and ``wire13588`` to ``sg13g2_buf_8`` (forecast
+       +0.188 ns); 8 delay cells for hold; no tie group left. ``eco: cells
+       8 added, 2 resized, 0 moved, 0 removed; 391 nets to reroute``
+
+By class on the database of round 2: tie cells 485 (3,520 um2), registers,
+logic and clock buffers as before, buffers 44,553 um2, delay cells 2,057
+(33,528 um2).
+
+Sign-off of the rounds
+----------------------
+
+On the database of round 2, after its GDS and views (DRC 3,140 s of the
+run)::
+
+    SIGNOFF PASS pteropod_fes: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+``goals`` passed 6 of 6: ``cell_area_um2`` 658,825 um2 (at most 660,000),
+``setup_slack_ns`` +0.18739 (at least +0.136, at
+``u_calibration.u_accumulator.read_data[23]``; next +0.237 at
+``u_aperture_memory.slot_sample[4]``), ``power_mw`` 79.613 (at most 95).
+Hold +0.040 ns, 36,006 placed cells, utilization 57.5%, wire 2,713,539 um,
+IR drop 0.754%, 0 DRC markers. ``--record`` wrote runs/signoff.csv, which is
+kept as release 1.2's record for ``pteropod_fes``.
+
+The project's steps after it, in the same ``make signoff``, all passed: BIST
+power 45.784 mW; ``FOUR-STATE PASS``; ``SCAN SHIFT PASS``; 8 chains of 633
+to 634 registers, every register on a chain, 81 clock gates opened by
+``scan_enable``; spare cells (73 clusters); decap; utilization (51.5% at the
+start, 57.5% final); the clock tree at both corners (``clk`` slow 2.673 to
+3.251 ns, skew 0.578 ns, limit 0.6; memory clock offset 0.265 to 0.357 ns);
+``check_delay_cells: OPEN 1306 delay cells at the bank and table inputs
+(limit 900), 2059 in all``, a listed miss.
+
+Run by hand afterwards, ``make check-reset-slew`` with the final database and
+the slow SPEF of the views: ``4625 reset pins on 7 nets, worst slew 0.448 ns
+at a reset pin``, ``1.574 ns over every load
+(reset_tree_div2_rst_n_repeater_9/A)``, ``FAIL``. The same check on the
+route stage's database and its SPEF read 1.331 ns there. The repeater is a
+``sg13g2_buf_8`` placed about 680 um (x plus y) from
+``reset_tree_div2_rst_n_repeater_8``, which drives it alone. Sign-off's slew
+limits passed. It is listed as open in the README.
+
+The layout picture of the README was made from this run's GDS (``make
+image-routed FLOW_VARIANT=chip_eco``).

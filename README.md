@@ -10,23 +10,22 @@ in the background and is controlled over an SPI slave. The chip is one flat
 level, `pteropod_fes`, in IHP SG13G2 at 120 MHz, with 76 pads and 11 SRAM
 macros.
 
-Releases 1.0 and 1.1 are signed off. Release 1.2, a new mask set with clock
-gates, a planned bank clock offset, a registered read conflict and a reset
-tree on release 1.1's function, is built on main and is not signed off. It
-also mends two defects present since release 1.0: a header that follows a
-firing's last sample at once corrupted both firings and their aperture's
-close, and an `rst_n` falling at a table write could write a corrupt entry
-(runs/firing_mends.rst). The layout run of these mends passed every
-sign-off check of the specification and missed two release 1.2 goals, area
-and setup slack (below).
+Releases 1.0, 1.1 and 1.2 are signed off. Release 1.2 is a new mask set
+with clock gates, a planned bank clock offset, a registered read conflict and
+a reset tree on release 1.1's function. It also mends two defects present
+since release 1.0: a header that follows a firing's last sample at once
+corrupted both firings and their aperture's close, and an `rst_n` falling at
+a table write could write a corrupt entry (runs/firing_mends.rst). Its layout
+run gave `SIGNOFF PASS pteropod_fes: 30 passed; not applicable: frozen,
+rebuilt, levels, record` (runs/layout_mends.rst).
 
 ![routed chip](doc/images/routed.png)
 
-The routed chip of release 1.0 (`make image-routed FLOW_VARIANT=chip_eco` in
-the clone of commit ae082bb that made its whole run): eight 512x64 banks in
-two columns in the north, the three 64x64 tables on the south edge, the logic
-between them, and the pad ring with the core clock pad at the east end of the
-south side.
+The routed chip of release 1.2 (`make image-routed FLOW_VARIANT=chip_eco`
+on the database of the release 1.2 layout run, ECO of commit fdad5f8): eight
+512x64 banks in two columns in the north, the three 64x64 tables in the
+south-west, the logic between them, and the pad ring with the core clock pad
+at the east end of the south side.
 
 ## Releases
 
@@ -34,11 +33,15 @@ south side.
 |---|---|---|---|---|
 | 1.0 | ae082bb | first tape-out | `git checkout ae082bb && make signoff NUM_CORES=8 SIGNOFF_ARGS="--record -j 8"` | `SIGNOFF PASS pteropod_fes: 29 passed; not applicable: lock, frozen, rebuilt, levels, record` |
 | 1.1 | f113eb7 | a `CTRL` write that sets `run` during memory BIST is refused; metal-only ECO from a spare cell | `git checkout f113eb7 && make signoff NUM_CORES=8 SIGNOFF_ARGS="--record -j 8"` (release 1.0, then release 1.1 from its database; 1.1's lines in `build/release_signoff.log`) | `SIGNOFF PASS pteropod_fes_1_1: 30 passed; not applicable: lock, rebuilt, levels, record` |
-| 1.2 | not yet (candidate a968824: 29 passed, goals failed on area and setup slack; last finished run 864159f, before the mends) | clock gates, bank clock offset, registered read conflict, reset tree; release 1.1's function; headers right after a firing's last sample; table writes under `rst_n` | `make signoff NUM_CORES=8 SIGNOFF_ARGS="--record -j 8"` on main | 864159f: `SIGNOFF FAIL pteropod_fes (not signed off): 26 passed; failed: parasitics, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, record` |
+| 1.2 | fdad5f8 (ECO scripts); flow inputs to the route stage of 1dd015b | clock gates, bank clock offset, registered read conflict, reset tree; release 1.1's function; headers right after a firing's last sample; table writes under `rst_n`; tie cells joined by the ECO | `make signoff NUM_CORES=8 SIGNOFF_ARGS="--record -j 8"` on main | `SIGNOFF PASS pteropod_fes: 30 passed; not applicable: frozen, rebuilt, levels, record` |
 
-Both signed-off lines are from a whole run of commit f113eb7 in a clean clone
-with an empty build folder (lock is not applicable in a clone without the
-locked limits beside it). The targets and status of releases 1.0 and 1.1 are
+The lines of releases 1.0 and 1.1 are from a whole run of commit f113eb7 in a
+clean clone with an empty build folder (lock is not applicable in a clone
+without the locked limits beside it). Release 1.2's line is from `make
+signoff` at commit fdad5f8 in the main build folder, whose stages up to the
+route stage had been built from the flow inputs of commit 1dd015b, restarted
+twice in placement (runs/layout_mends.rst); it is not one uninterrupted run
+from an empty folder. runs/signoff.csv holds its figures for `pteropod_fes`. The targets and status of releases 1.0 and 1.1 are
 in runs/release_1_0.rst, the release 1.1 ECO in runs/release_1_1.rst, and
 every run in runs/index.rst.
 
@@ -47,19 +50,23 @@ every run in runs/index.rst.
 Every target of the specification stays as in release 1.0 (runs/release_1_0.rst).
 Release 1.2 adds these.
 
-| Figure | Release 1.0 | Release 1.2 target | Release 1.2 candidate (864159f) |
+| Figure | Release 1.0 | Release 1.2 target | Release 1.2 (layout run of fdad5f8) |
 |---|---|---|---|
-| power at the peak workload (`power_mw`, typical) | 104.7 mW | 95.0 mW at most | 78.9 mW, met |
-| standard-cell area (`cell_area_um2`) | 673,830 um2 | 660,000 um2 at most | 653,090 um2, met |
-| worst setup slack, slow corner, every mode | +0.136 ns | +0.136 ns at least | +0.214 ns, met |
-| delay cells at the bank and table inputs | 1,584 | 900 at most | 1,422, missed (listed in signoff/pending) |
-| slew at reset pins, slow corner | 0.74 ns | 0.5 ns at most | 0.302 ns extracted, met |
-| memory BIST power | 72.2 mW | reported, below the workload's | 45.5 mW (release 1.0: 72.2), met |
+| power at the peak workload (`power_mw`, typical) | 104.7 mW | 95.0 mW at most | 79.6 mW, met |
+| standard-cell area (`cell_area_um2`) | 673,830 um2 | 660,000 um2 at most | 658,825 um2, met |
+| worst setup slack, slow corner, every mode | +0.136 ns | +0.136 ns at least | +0.187 ns, met |
+| delay cells at the bank and table inputs | 1,584 | 900 at most | 1,306, missed (listed in signoff/pending) |
+| slew at reset pins, slow corner | 0.74 ns | 0.5 ns at most | 0.448 ns extracted, met at the reset pins; 1.574 ns at one reset tree buffer's input (below) |
+| memory BIST power | 72.2 mW | reported, below the workload's | 45.8 mW, met |
 
-The measured column is the whole run of commit 864159f, taken up again at
-4fbd47f after its first ECO round stopped (runs/whole_864159f.rst, which also
-compares power by group with release 1.0). Its sign-off passed `goals` (6 of
-6), DRC, LVS, `slack`, `power`, `ir`, `gatesim` and 19 more checks.
+The measured column is the release 1.2 layout run (runs/layout_mends.rst):
+its sign-off (`goals` 6 of 6), `make check-delay-cells` (OPEN, a listed
+miss), the BIST power run, and `make check-reset-slew` on its final database
+with the slow SPEF of its views, run by hand after it (FAIL, see Open). Hold
+slack +0.040 ns, 36,006 placed cells, 57.5% utilization. The project's steps
+after the sign-off passed: BIST power, four-state and scan shift simulation,
+scan chains (8 chains, every register on one), spare cells, decap,
+utilization and the clock tree at both corners.
 
 ## Test
 
@@ -76,8 +83,8 @@ placed database, and the floorplan, scan and spare-cell checks, and ends with
 a line counting the steps that passed and failed. CI calls it from `.ci/run`.
 It also runs the formal equivalence proofs of `tests/formal`, the clock gate
 groups of the synthesized netlist and the reset slew check. From a clean clone
-of commit eff0d58 with an empty `HOME` it gave `20 passed, 0 failed` in 19
-minutes with `NUM_CORES=4`, beside a layout run on 8 threads.
+of commit f3f7429 with an empty `HOME` it gave `20 passed, 0 failed` in 19
+minutes with `NUM_CORES=4`, beside the release 1.2 sign-off on 8 threads.
 
 ## Build
 
@@ -107,28 +114,6 @@ off.
 
 ## Open and weaknesses
 
-Release 1.2 is not signed off yet. Its last finished whole run (commit
-864159f, before the firing and table-reset mends, taken up again at 4fbd47f)
-met the three goals and gave `SIGNOFF FAIL` on three checks, each on one net
-or leaf (runs/whole_864159f.rst). The ECO query now finds and mends each kind
-(runs/eco_query.rst, "Capacitance, clock slew and wires in pieces"); on a test
-round from that run's final database `electrical` and `clocks` passed:
-
-- `clocks`: four registers of `u_calibration.u_accumulator` saw 0.165 ns of
-  clock-pin slew at the typical corner (limit 0.15) behind a `sg13g2_buf_8`
-  leaf routed round the table strip. Leaves wider than 300 um now keep
-  `sg13g2_buf_16` (commit 18dbb0e), and the ECO takes a clock buffer whose
-  sinks see over 0.18 ns at the slow corner to its next larger master.
-- `electrical`: the accumulator's `A_DOUT[6]` drove 111.9 fF routed, against
-  the macro pin's 64 fF. The ECO puts a buffer at any pin over 90% of its
-  Liberty limit, with the macros' limit read from the Liberty text (the
-  timer reads it as 6.4e-14 pF).
-- `parasitics`: the tie net `spare_56_low_1` extracted in two pieces, though
-  LVS passed: four path ends met at one point of its wire, and the
-  extraction's ordering of the wire left one branch out; a second route gave
-  the same wires. The ECO writes two of those ends as one path through the
-  point, for every net, after each of its routes.
-
 Closed on main: release 1.1's function folded into the RTL and specification;
 the 77 clock gates (doc/plan.rst, Release 1.2); the review findings R11 to
 R14 (doc/design_review.rst); the reset trees; the clock tree through the
@@ -140,32 +125,33 @@ own samples, and the registers that drive or form the table macros' inputs
 take the domain reset at a `clk` edge or have none. The bench's new
 `firing_gap` test failed on the earlier RTL and passes, the table pins
 simulation failed on the earlier RTL at the first mid-cycle reset and passes,
-and `signoff run --only lock,design,bench,coverage,mutants` passed all five
-on the mended RTL. The specification now states the select bound from the
-sampling `adc_clk` edge, the sequence table's read of each entry, and nine
-rules it had left to the reader.
+and the clock-gate proofs of the four mended units cover the present RTL
+(`tests/formal/reference`). The specification now states the select bound
+from the sampling `adc_clk` edge, the sequence table's read of each entry,
+and nine rules it had left to the reader. The layout run of the mends is
+signed off, with the release 1.2 goals of area and setup slack recovered by
+the ECO (tie cells joined, a long read path resized; runs/layout_mends.rst,
+"The two goals").
 
 Open for release 1.2:
 
-- The new layout run of the mends (runs/layout_mends.rst): `make signoff
-  NUM_CORES=8 SIGNOFF_ARGS="--record -j 8"` in the main build folder, flow
-  inputs of commit 1dd015b to the route stage and ECO scripts of a968824,
-  restarted twice at its placement stage for the reset trees, so not one
-  uninterrupted run from an empty folder. Its first sign-off failed `clocks`
-  on three clock pins behind one `sg13g2_buf_16` leaf; the ECO now splits
-  such a leaf. The second sign-off gave `SIGNOFF FAIL pteropod_fes (not
-  signed off): 29 passed; failed: goals`: every check of the specification
-  passed (DRC, LVS, slack, clocks, electrical, power 79.602 mW, IR, gatesim,
-  mutants among them), and two release 1.2 goals were missed, standard-cell
-  area 669,810 um2 (goal 660,000 at most; 653,090 on 864159f, before the
-  mends) and worst setup slack +0.101 ns (goal +0.136 at least; +0.214 on
-  864159f). Neither miss was looked into in this stop.
-- Hold delay cells at the bank and table inputs: 1,422 against the target of
-  900 on the run of 864159f, a goal missed after three attempts and listed in
-  signoff/pending (`delay-cells`), so `make check-delay-cells` reports it as
-  OPEN, a listed miss (runs/clock_schedule.rst).
+- Reset tree slew: `make check-reset-slew` on the final database, with the
+  slow SPEF of its views, read 0.448 ns at the worst reset pin (the target is
+  0.5 ns) and 1.574 ns at the input of `reset_tree_div2_rst_n_repeater_9`,
+  a `sg13g2_buf_8` placed about 680 um (x plus y) from the repeater before
+  it, so the
+  check fails (1.331 ns on the route stage's database, before the ECO). On
+  864159f the same check read 0.353 ns over every load. Sign-off's slew limits
+  passed; the reset tree's repeater spacing was not changed in this release.
+- Hold delay cells at the bank and table inputs: 1,306 against the target of
+  900, a goal missed after three attempts and listed in signoff/pending
+  (`delay-cells`), so `make check-delay-cells` reports it as OPEN, a listed
+  miss (runs/clock_schedule.rst).
 - Six mutant survivors stand in signoff/pending with the test each needs or
   the reason none is known; one is new with the mends (`mutant-0`).
+- The release 1.2 line is from the main build folder, whose placement stage
+  was restarted twice; a whole run from an empty folder of the final commit
+  was not made.
 
 Weaknesses:
 
@@ -174,6 +160,18 @@ Weaknesses:
   gates of commit 41f17ee (window sums, update step, read data, calibration
   registers, counters and FIFO entries). Those gates are modelled alike in
   both forms, so no proof compares them with an ungated form.
+- In `correction_lane`, the reference form loads the gain and taps copies on
+  the first sample entering their stage, which is the same logic as those
+  gates' enable, so that proof checks their wiring and register groups, not an
+  independent condition; its check from reset covers 4 cycles, the depth of
+  its induction, since 5 and 6 cycles did not finish.
+- The floorplan's tie repair still gives each tied input a cell of its own;
+  the ECO joins them after routing (1,530 cells taken out), and the flow's
+  stages were left unchanged so that they rebuild the signed-off database.
+- 21 of the accumulator's 64 read registers lie north of the macro, whose
+  pins face south; `A_DOUT[23]` reaches its register through ten buffers,
+  and ECO round 1's second route of the memory pins' nets took that path from
+  +0.10 ns or more to -0.015 ns before round 2 resized it to +0.187 ns.
 - The table pins check runs in the project's own simulation only, since the
   sign-off bench may not bind into the design, and the kit's macro model
   samples its pins at the clock edge, so no simulation shows a corrupt word
