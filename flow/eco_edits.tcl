@@ -165,6 +165,35 @@ namespace eval eco {
     note "$cell at ($x, $y) drives [llength $loads] loads of $net_name"
   }
 
+  # A buffer on a reset tree net, whose cells and inner nets the tree leaves dont_touch: the net and
+  # its cells are released for the insertion, and held again with the new buffer and net.
+  proc buffer_reset { net_name cell x y loads } {
+    set net [[block] findNet $net_name]
+    if { $net == "NULL" } {
+      error "eco: no net $net_name"
+    }
+    set held {}
+    if { [$net isDoNotTouch] } {
+      lappend held $net
+    }
+    foreach iterm [$net getITerms] {
+      if { [[$iterm getInst] isDoNotTouch] } {
+        lappend held [$iterm getInst]
+      }
+    }
+    foreach object $held {
+      $object setDoNotTouch 0
+    }
+    buffer_loads $net_name $cell $x $y $loads
+    set new [[find_iterm [lindex $loads 0]] getNet]
+    if { [llength $held] > 0 } {
+      lappend held $new [driver $new]
+    }
+    foreach object $held {
+      $object setDoNotTouch 1
+    }
+  }
+
   # A buffer at a driver pin that takes over every load of its net, for a driver over its
   # capacitance limit: the pin then drives the buffer's input alone, and the buffer the wire. The
   # pin and the loads are named as the timer names them; the buffer starts at the pin, and the

@@ -507,6 +507,78 @@ if { $corner == "slow" && $mode == "func" && $::env(EDITS) == "" } {
   puts "eco_find: $over of $count clock buffers drive sinks over 0.18 ns of slew"
 }
 
+# Reset tree nets whose loads see more than 0.45 ns of slew at the slow corner, once a database:
+#   reset_slew NET X Y SLEW LOADS
+# X and Y (um) lie halfway from the net's driver pin to the centre of those loads, where a buffer
+# takes them over; SLEW is the worst of them. The plan's limit is 0.5 ns; on the release 1.2 layout
+# run a repeater of the div2 reset tree, placed about 680 um from the one before it, read 1.57 ns at
+# its input with the views' extraction.
+proc pin_point { iterm } {
+  lassign [$iterm getAvgXY] found x y
+  if { !$found } {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+if { $corner == "slow" && $mode == "func" && $::env(EDITS) == "" } {
+  set reset_nets {}
+  foreach inst [$block getInsts] {
+    if { [string match reset_tree_* [$inst getName]] } {
+      foreach iterm [$inst getITerms] {
+        set db_net [$iterm getNet]
+        if { $db_net != "NULL" && ![$db_net isSpecial] } {
+          dict set reset_nets [$db_net getName] $db_net
+        }
+      }
+    }
+  }
+  if { [dict size $reset_nets] == 0 } {
+    error "eco_find: no reset tree net"
+  }
+  set over 0
+  dict for {name db_net} $reset_nets {
+    set driver {}
+    set loads {}
+    set worst 0
+    foreach iterm [$db_net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+        continue
+      }
+      set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if { [llength $pin] != 1 } {
+        error "eco_find: the timer has no pin [$iterm getName]"
+      }
+      set slew [get_property $pin slew_max]
+      if { ![string is double -strict $slew] } {
+        error "eco_find: no slew at [get_full_name $pin]"
+      }
+      if { $slew > 0.45 } {
+        lappend loads [list [get_full_name $pin] {*}[pin_point $iterm]]
+        set worst [expr {max($worst, $slew)}]
+      }
+    }
+    if { [llength $loads] == 0 } {
+      continue
+    }
+    if { $driver == {} } {
+      error "eco_find: reset tree net $name has no driver"
+    }
+    incr over
+    set sum_x 0
+    set sum_y 0
+    foreach load $loads {
+      set sum_x [expr {$sum_x + [lindex $load 1]}]
+      set sum_y [expr {$sum_y + [lindex $load 2]}]
+    }
+    lassign [pin_point $driver] x0 y0
+    set x [ord::dbu_to_microns [expr {round(($x0 + double($sum_x) / [llength $loads]) / 2)}]]
+    set y [ord::dbu_to_microns [expr {round(($y0 + double($sum_y) / [llength $loads]) / 2)}]]
+    puts $findings [join [list reset_slew $name $x $y $worst [lmap load $loads { lindex $load 0 }]] \t]
+  }
+  puts "eco_find: $over of [dict size $reset_nets] reset tree nets with loads over 0.45 ns of slew"
+}
+
 # Nets whose extraction is in pieces, once a database: a net whose pins are not all joined by the
 # resistors of its SPEF entry, though every one is in it. On the whole run of commit 864159f the tie
 # net spare_56_low_1 came out so, in the flow's extraction as in sign-off's, with its mux select pin

@@ -219,6 +219,7 @@ set antennas {}
 set capacitances {}
 set splits {}
 set clock_slews {}
+set reset_slews {}
 read_hold $sessions hold nets starts setup misses
 foreach session $sessions {
   lassign $session mode corner lines
@@ -244,6 +245,10 @@ foreach session $sessions {
       clock_slew {
         check_fields $line $mode $corner 7 {4}
         lappend clock_slews [lrange $fields 1 end]
+      }
+      reset_slew {
+        check_fields $line $mode $corner 6 {2 3 4}
+        lappend reset_slews [lrange $fields 1 end]
       }
       split {
         if { [llength $fields] != 4 || [lindex $fields 3] ni {crossing unknown} } {
@@ -463,6 +468,17 @@ foreach clock_slew $clock_slews {
   }
   puts "# $text"
   puts "eco::resize [list $cell] $larger"
+  incr edits
+}
+
+# reset tree loads over 0.45 ns of slew, a buffer halfway to them
+if { [llength $reset_slews] > 0 } {
+  puts "\n# reset tree slew over 0.45 ns at the slow corner"
+}
+foreach reset_slew $reset_slews {
+  lassign $reset_slew net x y slew loads
+  puts [format "# %s gives %d loads up to %.3f ns of slew" $net [llength $loads] $slew]
+  puts "eco::buffer_reset [list $net] sg13g2_buf_8 $x $y [list $loads]"
   incr edits
 }
 
