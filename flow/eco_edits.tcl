@@ -166,7 +166,8 @@ namespace eval eco {
   }
 
   # A buffer on a reset tree net, whose cells and inner nets the tree leaves dont_touch: the net and
-  # its cells are released for the insertion, and held again with the new buffer and net.
+  # its cells are released for the insertion, and held again with the new net. The new buffer stays
+  # free, since global_connect passes over a dont_touch cell and would leave its supply pins open.
   proc buffer_reset { net_name cell x y loads } {
     set net [[block] findNet $net_name]
     if { $net == "NULL" } {
@@ -187,7 +188,7 @@ namespace eval eco {
     buffer_loads $net_name $cell $x $y $loads
     set new [[find_iterm [lindex $loads 0]] getNet]
     if { [llength $held] > 0 } {
-      lappend held $new [driver $new]
+      lappend held $new
     }
     foreach object $held {
       $object setDoNotTouch 1
