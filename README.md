@@ -33,7 +33,7 @@ at the east end of the south side.
 |---|---|---|---|---|
 | 1.0 | ae082bb | first tape-out | `git checkout ae082bb && make signoff NUM_CORES=8 SIGNOFF_ARGS="--record -j 8"` | `SIGNOFF PASS pteropod_fes: 29 passed; not applicable: lock, frozen, rebuilt, levels, record` |
 | 1.1 | f113eb7 | a `CTRL` write that sets `run` during memory BIST is refused; metal-only ECO from a spare cell | `git checkout f113eb7 && make signoff NUM_CORES=8 SIGNOFF_ARGS="--record -j 8"` (release 1.0, then release 1.1 from its database; 1.1's lines in `build/release_signoff.log`) | `SIGNOFF PASS pteropod_fes_1_1: 30 passed; not applicable: lock, rebuilt, levels, record` |
-| 1.2 | fdad5f8 (ECO scripts); flow inputs to the route stage of 1dd015b | clock gates, bank clock offset, registered read conflict, reset tree; release 1.1's function; headers right after a firing's last sample; table writes under `rst_n`; tie cells joined by the ECO | `make signoff NUM_CORES=8 SIGNOFF_ARGS="--record -j 8"` on main | `SIGNOFF PASS pteropod_fes: 30 passed; not applicable: frozen, rebuilt, levels, record` |
+| 1.2 | fdad5f8 (ECO scripts); flow inputs to the route stage of 1dd015b | clock gates, bank clock offset, registered read conflict, reset tree; release 1.1's function; headers right after a firing's last sample; table writes under `rst_n`; tie cells joined by the ECO | `git checkout fdad5f8 && make signoff NUM_CORES=8 SIGNOFF_ARGS="--record -j 8"` | `SIGNOFF PASS pteropod_fes: 30 passed; not applicable: frozen, rebuilt, levels, record` |
 
 The lines of releases 1.0 and 1.1 are from a whole run of commit f113eb7 in a
 clean clone with an empty build folder (lock is not applicable in a clone
@@ -143,6 +143,14 @@ Open for release 1.2:
   check fails (1.331 ns on the route stage's database, before the ECO). On
   864159f the same check read 0.353 ns over every load. Sign-off's slew limits
   passed; the reset tree's repeater spacing was not changed in this release.
+- The ECO query on main (commits 50c96fa and 9602bed) adds a buffer halfway
+  along any reset tree net whose loads see over 0.45 ns of slew at the slow
+  corner; on the route stage's database it finds three such nets, among them
+  the div2 repeater above. The ECO rounds with it are being run to sign-off
+  and have no result yet, so release 1.2 stays at fdad5f8. The first attempt
+  left the three buffers' supply pins open (the views' LVS netlist check
+  failed on them, before sign-off), since global_connect passes over a
+  dont_touch cell.
 - Hold delay cells at the bank and table inputs: 1,306 against the target of
   900, a goal missed after three attempts and listed in signoff/pending
   (`delay-cells`), so `make check-delay-cells` reports it as OPEN, a listed
