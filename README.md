@@ -83,7 +83,7 @@ placed database, and the floorplan, scan and spare-cell checks, and ends with
 a line counting the steps that passed and failed. CI calls it from `.ci/run`.
 It also runs the formal equivalence proofs of `tests/formal`, the clock gate
 groups of the synthesized netlist and the reset slew check. From a clean clone
-of commit 50c96fa with an empty `HOME` it gave `20 passed, 0 failed` in 20
+of commit 50c96fa with an empty `HOME` it gave `20 passed, 0 failed` in 19
 minutes with `NUM_CORES=4`, beside an ECO run on 8 threads (and so did
 f3f7429, beside the release 1.2 sign-off).
 
