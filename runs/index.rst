@@ -518,3 +518,13 @@ Area is standard cells without fill, in um2.
      - 0 markers
      - 658,825
      - layout_mends
+   * - release 1.2, the same build folder, both ECO rounds again with the reset tree slew buffers
+     - 1dd015b, ECO 9602bed
+     - ``SIGNOFF PASS pteropod_fes: 30 passed``; every project step after it passed; ``make check-reset-slew`` by hand PASS (0.469 ns)
+     - +0.220
+     - 0
+     - +0.040
+     - 0 at global route
+     - 0 markers
+     - 658,874
+     - layout_mends

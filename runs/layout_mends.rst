@@ -193,8 +193,8 @@ run)::
 ``u_calibration.u_accumulator.read_data[23]``; next +0.237 at
 ``u_aperture_memory.slot_sample[4]``), ``power_mw`` 79.613 (at most 95).
 Hold +0.040 ns, 36,006 placed cells, utilization 57.5%, wire 2,713,539 um,
-IR drop 0.754%, 0 DRC markers. ``--record`` wrote runs/signoff.csv, which is
-kept as release 1.2's record for ``pteropod_fes``.
+IR drop 0.754%, 0 DRC markers. ``--record`` wrote runs/signoff.csv, which
+the next run's record then replaced.
 
 The project's steps after it, in the same ``make signoff``, all passed: BIST
 power 45.784 mW; ``FOUR-STATE PASS``; ``SCAN SHIFT PASS``; 8 chains of 633
@@ -212,7 +212,66 @@ at a reset pin``, ``1.574 ns over every load
 route stage's database and its SPEF read 1.331 ns there. The repeater is a
 ``sg13g2_buf_8`` placed about 680 um (x plus y) from
 ``reset_tree_div2_rst_n_repeater_8``, which drives it alone. Sign-off's slew
-limits passed. It is listed as open in the README.
+limits passed. The next section answers it.
 
-The layout picture of the README was made from this run's GDS (``make
+The layout picture of the README was first made from this run's GDS (``make
 image-routed FLOW_VARIANT=chip_eco``).
+
+Reset tree slew
+---------------
+
+The ECO query now also reads every net of the reset trees at the slow corner
+and puts a ``sg13g2_buf_8`` halfway from the driver to the loads that see
+over 0.45 ns of slew (``eco::buffer_reset``, commits 50c96fa and 9602bed).
+Its first run (50c96fa) held the new buffers dont_touch like the tree's own
+cells; ``global_connect`` passed over them, and the views' LVS netlist check
+stopped the run before sign-off (``pteropod_fes_lvs.v FAILED, 6 supply pins
+unconnected``). At 9602bed the new buffer stays free and its nets keep the
+tree's dont_touch.
+
+``make signoff NUM_CORES=8 SIGNOFF_ARGS="--record -j 8"`` at commit 9602bed,
+in the same build folder: the flow's stages were kept, both ECO rounds ran
+again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Edits and figures (the rounds' own lines)
+   * - 1 (22 min 52 s)
+     - as in the round above, and three reset tree buffers
+       (``reset_tree_datapath_rst_n_1_406_net``,
+       ``reset_tree_datapath_rst_n_2_0_net``,
+       ``reset_tree_div2_rst_n_repeater_8_net``; ``eco_find: 3 of 792 reset
+       tree nets with loads over 0.45 ns of slew``). ``eco: cells 51 added, 3
+       resized, 0 moved, 1530 removed; 759 nets to reroute``; one antenna
+       round, 0 nets left
+   * - 2 (10 min 46 s)
+     - ``eco_find: 0 of 794 reset tree nets``; ``read_data[23]`` as routed
+       +0.016 ns, ``wire13587`` to ``sg13g2_buf_16`` and ``wire13583`` to
+       ``sg13g2_buf_8`` (forecast +0.204 ns); 8 delay cells for hold.
+       ``eco: cells 8 added, 2 resized, 0 moved, 0 removed; 392 nets to
+       reroute``
+
+``make check-reset-slew`` with the final database and the slow SPEF of the
+views, by hand once the views were written: ``4625 reset pins on 7 nets,
+worst slew 0.426 ns at a reset pin``, ``0.469 ns over every load
+(reset_tree_rst_n_core_repeater_1/A)``, ``PASS``; the div2 tree's worst is
+now 0.160 ns.
+
+By class: buffers 4,310 (44,623 um2), the rest as in the rounds above.
+
+Its sign-off, on the database of round 2 (DRC 2,361 s)::
+
+    SIGNOFF PASS pteropod_fes: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+``goals`` 6 of 6: ``cell_area_um2`` 658,874 um2, ``setup_slack_ns``
++0.22016 (at ``u_calibration.u_accumulator.read_data[23]``; next +0.237 at
+``u_aperture_memory.slot_sample[4]``), ``power_mw`` 79.609. Hold +0.040 ns,
+36,005 placed cells, utilization 57.5%, wire 2,707,644 um, IR drop 0.754%,
+0 DRC markers. ``--record`` wrote runs/signoff.csv, kept as release 1.2's
+record. The project's steps after it all passed as in the run above (BIST
+power 45.78 mW, four-state, scan shift, 8 chains, spares, decap,
+utilization, clock tree at both corners), and ``check_delay_cells: OPEN 1306
+delay cells``, the listed miss. The README's layout picture is from this
+run's GDS.

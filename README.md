@@ -22,7 +22,7 @@ rebuilt, levels, record` (runs/layout_mends.rst).
 ![routed chip](doc/images/routed.png)
 
 The routed chip of release 1.2 (`make image-routed FLOW_VARIANT=chip_eco`
-on the database of the release 1.2 layout run, ECO of commit fdad5f8): eight
+on the database of the release 1.2 layout run, ECO of commit 9602bed): eight
 512x64 banks in two columns in the north, the three 64x64 tables in the
 south-west, the logic between them, and the pad ring with the core clock pad
 at the east end of the south side.
@@ -33,12 +33,12 @@ at the east end of the south side.
 |---|---|---|---|---|
 | 1.0 | ae082bb | first tape-out | `git checkout ae082bb && make signoff NUM_CORES=8 SIGNOFF_ARGS="--record -j 8"` | `SIGNOFF PASS pteropod_fes: 29 passed; not applicable: lock, frozen, rebuilt, levels, record` |
 | 1.1 | f113eb7 | a `CTRL` write that sets `run` during memory BIST is refused; metal-only ECO from a spare cell | `git checkout f113eb7 && make signoff NUM_CORES=8 SIGNOFF_ARGS="--record -j 8"` (release 1.0, then release 1.1 from its database; 1.1's lines in `build/release_signoff.log`) | `SIGNOFF PASS pteropod_fes_1_1: 30 passed; not applicable: lock, rebuilt, levels, record` |
-| 1.2 | fdad5f8 (ECO scripts); flow inputs to the route stage of 1dd015b | clock gates, bank clock offset, registered read conflict, reset tree; release 1.1's function; headers right after a firing's last sample; table writes under `rst_n`; tie cells joined by the ECO | `git checkout fdad5f8 && make signoff NUM_CORES=8 SIGNOFF_ARGS="--record -j 8"` | `SIGNOFF PASS pteropod_fes: 30 passed; not applicable: frozen, rebuilt, levels, record` |
+| 1.2 | 9602bed (ECO scripts); flow inputs to the route stage of 1dd015b | clock gates, bank clock offset, registered read conflict, reset tree; release 1.1's function; headers right after a firing's last sample; table writes under `rst_n`; tie cells joined and reset tree slew buffered by the ECO | `git checkout 9602bed && make signoff NUM_CORES=8 SIGNOFF_ARGS="--record -j 8"` | `SIGNOFF PASS pteropod_fes: 30 passed; not applicable: frozen, rebuilt, levels, record` |
 
 The lines of releases 1.0 and 1.1 are from a whole run of commit f113eb7 in a
 clean clone with an empty build folder (lock is not applicable in a clone
 without the locked limits beside it). Release 1.2's line is from `make
-signoff` at commit fdad5f8 in the main build folder, whose stages up to the
+signoff` at commit 9602bed in the main build folder, whose stages up to the
 route stage had been built from the flow inputs of commit 1dd015b, restarted
 twice in placement (runs/layout_mends.rst); it is not one uninterrupted run
 from an empty folder. runs/signoff.csv holds its figures for `pteropod_fes`. The targets and status of releases 1.0 and 1.1 are
@@ -50,20 +50,20 @@ every run in runs/index.rst.
 Every target of the specification stays as in release 1.0 (runs/release_1_0.rst).
 Release 1.2 adds these.
 
-| Figure | Release 1.0 | Release 1.2 target | Release 1.2 (layout run of fdad5f8) |
+| Figure | Release 1.0 | Release 1.2 target | Release 1.2 (layout run of 9602bed) |
 |---|---|---|---|
 | power at the peak workload (`power_mw`, typical) | 104.7 mW | 95.0 mW at most | 79.6 mW, met |
-| standard-cell area (`cell_area_um2`) | 673,830 um2 | 660,000 um2 at most | 658,825 um2, met |
-| worst setup slack, slow corner, every mode | +0.136 ns | +0.136 ns at least | +0.187 ns, met |
+| standard-cell area (`cell_area_um2`) | 673,830 um2 | 660,000 um2 at most | 658,874 um2, met |
+| worst setup slack, slow corner, every mode | +0.136 ns | +0.136 ns at least | +0.220 ns, met |
 | delay cells at the bank and table inputs | 1,584 | 900 at most | 1,306, missed (listed in signoff/pending) |
-| slew at reset pins, slow corner | 0.74 ns | 0.5 ns at most | 0.448 ns extracted, met at the reset pins; 1.574 ns at one reset tree buffer's input (below) |
+| slew at reset pins, slow corner | 0.74 ns | 0.5 ns at most | 0.426 ns extracted at the reset pins, 0.469 ns at any load of the trees, met |
 | memory BIST power | 72.2 mW | reported, below the workload's | 45.8 mW, met |
 
 The measured column is the release 1.2 layout run (runs/layout_mends.rst):
 its sign-off (`goals` 6 of 6), `make check-delay-cells` (OPEN, a listed
 miss), the BIST power run, and `make check-reset-slew` on its final database
-with the slow SPEF of its views, run by hand after it (FAIL, see Open). Hold
-slack +0.040 ns, 36,006 placed cells, 57.5% utilization. The project's steps
+with the slow SPEF of its views, run by hand after it (PASS). Hold slack
++0.040 ns, 36,005 placed cells, 57.5% utilization. The project's steps
 after the sign-off passed: BIST power, four-state and scan shift simulation,
 scan chains (8 chains, every register on one), spare cells, decap,
 utilization and the clock tree at both corners.
@@ -132,26 +132,11 @@ from the sampling `adc_clk` edge, the sequence table's read of each entry,
 and nine rules it had left to the reader. The layout run of the mends is
 signed off, with the release 1.2 goals of area and setup slack recovered by
 the ECO (tie cells joined, a long read path resized; runs/layout_mends.rst,
-"The two goals").
+"The two goals"), and the reset trees' slew by buffers that the ECO puts on
+three of their nets ("Reset tree slew").
 
 Open for release 1.2:
 
-- Reset tree slew: `make check-reset-slew` on the final database, with the
-  slow SPEF of its views, read 0.448 ns at the worst reset pin (the target is
-  0.5 ns) and 1.574 ns at the input of `reset_tree_div2_rst_n_repeater_9`,
-  a `sg13g2_buf_8` placed about 680 um (x plus y) from the repeater before
-  it, so the
-  check fails (1.331 ns on the route stage's database, before the ECO). On
-  864159f the same check read 0.353 ns over every load. Sign-off's slew limits
-  passed; the reset tree's repeater spacing was not changed in this release.
-- The ECO query on main (commits 50c96fa and 9602bed) adds a buffer halfway
-  along any reset tree net whose loads see over 0.45 ns of slew at the slow
-  corner; on the route stage's database it finds three such nets, among them
-  the div2 repeater above. The ECO rounds with it are being run to sign-off
-  and have no result yet, so release 1.2 stays at fdad5f8. The first attempt
-  left the three buffers' supply pins open (the views' LVS netlist check
-  failed on them, before sign-off), since global_connect passes over a
-  dont_touch cell.
 - Hold delay cells at the bank and table inputs: 1,306 against the target of
   900, a goal missed after three attempts and listed in signoff/pending
   (`delay-cells`), so `make check-delay-cells` reports it as OPEN, a listed
@@ -180,7 +165,10 @@ Weaknesses:
 - 21 of the accumulator's 64 read registers lie north of the macro, whose
   pins face south; `A_DOUT[23]` reaches its register through ten buffers,
   and ECO round 1's second route of the memory pins' nets took that path from
-  +0.10 ns or more to -0.015 ns before round 2 resized it to +0.187 ns.
+  +0.10 ns or more to below +0.02 ns before round 2 resized it to +0.220 ns.
+- The reset trees' repeaters are placed by the placement stage up to about
+  680 um apart; the ECO buffers the nets whose loads see over 0.45 ns after
+  routing, and the placement stage was left unchanged.
 - The table pins check runs in the project's own simulation only, since the
   sign-off bench may not bind into the design, and the kit's macro model
   samples its pins at the clock edge, so no simulation shows a corrupt word
