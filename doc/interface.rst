@@ -491,8 +491,9 @@ Memory BIST
 -----------
 
 ``COMMAND.bist_start`` runs a March C- test on all 11 memories. It is accepted
-only while ``CTRL.run`` is clear and the datapath is idle (as for a run start)
-and calibration is not updating or clearing. Otherwise it is refused,
+only while ``CTRL.run`` is clear, the datapath is idle as for a run start (a
+firing that is being ignored does not count) and calibration is not updating or
+clearing. Otherwise it is refused,
 ``STATUS.bist_refused`` is set and nothing else changes. An accepted start
 clears ``bist_refused``, ``bist_done`` and ``BIST_RESULT`` and sets
 ``bist_busy``.

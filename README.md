@@ -10,14 +10,18 @@ in the background and is controlled over an SPI slave. The chip is one flat
 level, `pteropod_fes`, in IHP SG13G2 at 120 MHz, with 76 pads and 11 SRAM
 macros.
 
-Releases 1.0, 1.1 and 1.2 are signed off. Release 1.2 is a new mask set
-with clock gates, a planned bank clock offset, a registered read conflict and
-a reset tree on release 1.1's function. It also mends two defects present
-since release 1.0: a header that follows a firing's last sample at once
-corrupted both firings and their aperture's close, and an `rst_n` falling at
-a table write could write a corrupt entry (runs/firing_mends.rst). Its layout
-run gave `SIGNOFF PASS pteropod_fes: 30 passed; not applicable: frozen,
-rebuilt, levels, record` (runs/layout_mends.rst).
+Releases 1.0 and 1.1 are signed off. Release 1.2 is not signed off. Its
+layout run gave `SIGNOFF PASS pteropod_fes: 30 passed` from a build folder
+restarted in placement, not from a whole run of a clean checkout, and the
+target of at most 900 delay cells at the bank and table inputs is missed
+(1,306, listed in signoff/pending).
+
+Release 1.2 is a new mask set with clock gates, a planned bank clock offset,
+a registered read conflict and a reset tree on release 1.1's function. It
+also mends two defects present since release 1.0: a header that follows a
+firing's last sample at once corrupted both firings and their aperture's
+close, and an `rst_n` falling at a table write could write a corrupt entry
+(runs/firing_mends.rst). Its layout run is in runs/layout_mends.rst.
 
 ![routed chip](doc/images/routed.png)
 
@@ -33,16 +37,16 @@ at the east end of the south side.
 |---|---|---|---|---|
 | 1.0 | ae082bb | first tape-out | `git checkout ae082bb && make signoff NUM_CORES=8 SIGNOFF_ARGS="--record -j 8"` | `SIGNOFF PASS pteropod_fes: 29 passed; not applicable: lock, frozen, rebuilt, levels, record` |
 | 1.1 | f113eb7 | a `CTRL` write that sets `run` during memory BIST is refused; metal-only ECO from a spare cell | `git checkout f113eb7 && make signoff NUM_CORES=8 SIGNOFF_ARGS="--record -j 8"` (release 1.0, then release 1.1 from its database; 1.1's lines in `build/release_signoff.log`) | `SIGNOFF PASS pteropod_fes_1_1: 30 passed; not applicable: lock, rebuilt, levels, record` |
-| 1.2 | 9602bed (ECO scripts); flow inputs to the route stage of 1dd015b | clock gates, bank clock offset, registered read conflict, reset tree; release 1.1's function; headers right after a firing's last sample; table writes under `rst_n`; tie cells joined and reset tree slew buffered by the ECO | `git checkout 9602bed && make signoff NUM_CORES=8 SIGNOFF_ARGS="--record -j 8"` | `SIGNOFF PASS pteropod_fes: 30 passed; not applicable: frozen, rebuilt, levels, record` |
+| 1.2 | 9602bed (ECO scripts); flow inputs to the route stage of 1dd015b | clock gates, bank clock offset, registered read conflict, reset tree; release 1.1's function; headers right after a firing's last sample; table writes under `rst_n`; tie cells joined and reset tree slew buffered by the ECO | `git checkout 9602bed && make signoff NUM_CORES=8 SIGNOFF_ARGS="--record -j 8"` | not signed off: `SIGNOFF PASS pteropod_fes: 30 passed; not applicable: frozen, rebuilt, levels, record` from a build folder restarted in placement, not from a whole run of a clean checkout; delay cells 1,306 against at most 900, missed |
 
 The lines of releases 1.0 and 1.1 are from a whole run of commit f113eb7 in a
 clean clone with an empty build folder (lock is not applicable in a clone
 without the locked limits beside it). Release 1.2's line is from `make
 signoff` at commit 9602bed in the main build folder, whose stages up to the
 route stage had been built from the flow inputs of commit 1dd015b, restarted
-twice in placement (runs/layout_mends.rst); it is not one uninterrupted run
-from an empty folder. runs/signoff.csv holds its figures for `pteropod_fes`. The targets and status of releases 1.0 and 1.1 are
-in runs/release_1_0.rst, the release 1.1 ECO in runs/release_1_1.rst, and
+twice in placement (runs/layout_mends.rst). runs/signoff.csv holds its
+figures for `pteropod_fes`. The targets and status of releases 1.0 and 1.1
+are in runs/release_1_0.rst, the release 1.1 ECO in runs/release_1_1.rst, and
 every run in runs/index.rst.
 
 ## Targets of release 1.2
@@ -129,13 +133,14 @@ simulation failed on the earlier RTL at the first mid-cycle reset and passes,
 and the clock-gate proofs of the four mended units cover the present RTL
 (`tests/formal/reference`). The specification now states the select bound
 from the sampling `adc_clk` edge, the sequence table's read of each entry,
-and nine rules it had left to the reader. The layout run of the mends is
-signed off, with the release 1.2 goals of area and setup slack recovered by
-the ECO (tie cells joined, a long read path resized; runs/layout_mends.rst,
-"The two goals"), and the reset trees' slew by buffers that the ECO puts on
-three of their nets ("Reset tree slew").
+and nine rules it had left to the reader. In the layout run of the mends,
+the release 1.2 goals of area and setup slack were recovered by the ECO (tie
+cells joined, a long read path resized; runs/layout_mends.rst, "The two
+goals"), and the reset trees' slew by buffers that the ECO puts on three of
+their nets ("Reset tree slew").
 
-Open for release 1.2:
+Open for release 1.2, which is not signed off for the first and third items
+below:
 
 - Hold delay cells at the bank and table inputs: 1,306 against the target of
   900, a goal missed after three attempts and listed in signoff/pending
@@ -161,7 +166,8 @@ Weaknesses:
   its induction, since 5 and 6 cycles did not finish.
 - The floorplan's tie repair still gives each tied input a cell of its own;
   the ECO joins them after routing (1,530 cells taken out), and the flow's
-  stages were left unchanged so that they rebuild the signed-off database.
+  stages were left unchanged so that they rebuild the database of the layout
+  run.
 - 21 of the accumulator's 64 read registers lie north of the macro, whose
   pins face south; `A_DOUT[23]` reaches its register through ten buffers,
   and ECO round 1's second route of the memory pins' nets took that path from
