@@ -87,8 +87,8 @@ placed database, and the floorplan, scan and spare-cell checks, and ends with
 a line counting the steps that passed and failed. CI calls it from `.ci/run`.
 It also runs the formal equivalence proofs of `tests/formal`, the clock gate
 groups of the synthesized netlist and the reset slew check. From a clean clone
-of commit e2e08f2 with an empty `HOME` it gave `20 passed, 0 failed` in 17
-minutes with `NUM_CORES=8`; commits f3f7429 and 50c96fa gave the same in 19
+of commit 5256838 with an empty `HOME` it gave `20 passed, 0 failed` in 14
+minutes with `NUM_CORES=8` (e2e08f2 the same in 17 minutes); commits f3f7429 and 50c96fa gave the same in 19
 minutes with `NUM_CORES=4`, beside layout runs on 8 threads.
 
 ## Build
