@@ -16,7 +16,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
 
 .PHONY: synth floorplan place flow-ci clean stamps ci cases taps-sweep four-state table-pins check-floorplan check-scan \
-  check-reset-slew gate-distance scan-sim signoff image-placed image-routed
+  check-reset-slew gate-distance scan-sim signoff image-placed image-routed \
+  check-kit-rules kit-rules-bad placed-gds
 
 synth: stamps
 	$(ORFS) synth
@@ -94,6 +95,7 @@ signoff: stamps
 	openroad -no_init -no_splash -threads 4 -db $(FINAL_RESULTS)/6_final.odb -exit scripts/check_scan.tcl \
 	  || status=1; \
 	$(MAKE) FLOW_VARIANT=$(FINAL_VARIANT) checks || status=1; \
+	$(MAKE) FLOW_VARIANT=$(FINAL_VARIANT) check-kit-rules || status=1; \
 	exit $$status
 
 # the layout picture of the README, from the placed database or, once it exists, the sealed GDS
@@ -111,6 +113,33 @@ image-placed: $(RESULTS)/3_place.odb
 image-routed: $(RESULTS)/pteropod_fes.gds
 	mkdir -p doc/images
 	klayout -zz -rd input=$< -rd output=doc/images/routed.png -r scripts/layout_image.py
+
+# The kit's TopMetal2 rules, recommended TM2.bR among them, and TM2.bR with transparent edges
+# (scripts/check_kit_rules.py) on the sealed GDS or any other (KIT_RULES_GDS=...). kit-rules-bad
+# shows the check failing on a bad layout and passing on a good one; placed-gds writes the placed
+# database with its cells as GDS.
+KIT_RULES_GDS ?= $(RESULTS)/pteropod_fes.gds
+KIT_RULES_DIR = build/kit_rules
+check-kit-rules: $(KIT_RULES_GDS)
+	python3 scripts/check_kit_rules.py $(KIT_RULES_GDS) $(KIT_RULES_DIR)/$(notdir $(basename $(KIT_RULES_GDS)))
+
+kit-rules-bad:
+	$(PYTHON_EXE) scripts/kit_rules_bad_input.py $(KIT_RULES_DIR)
+	! python3 scripts/check_kit_rules.py $(KIT_RULES_DIR)/kit_rules_bad.gds $(KIT_RULES_DIR)/bad --topcell kit_rules_test
+	python3 scripts/check_kit_rules.py $(KIT_RULES_DIR)/kit_rules_bad.gds $(KIT_RULES_DIR)/bad --topcell kit_rules_test \
+	  --expect TM2.bR=1
+	python3 scripts/check_kit_rules.py $(KIT_RULES_DIR)/kit_rules_good.gds $(KIT_RULES_DIR)/good --topcell kit_rules_test
+
+ORFS_SETTING = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): //p')
+placed-gds: $(RESULTS)/3_place.odb
+	mkdir -p $(KIT_RULES_DIR)
+	echo "read_db $<; write_def $(KIT_RULES_DIR)/3_place.def" | openroad -no_init -no_splash -exit
+	$(ORFS) do-klayout_tech do-klayout
+	GDS_ALLOW_EMPTY='$(call ORFS_SETTING,GDS_ALLOW_EMPTY)' \
+	  klayout -zz -rd design_name=pteropod_fes -rd in_def=$(KIT_RULES_DIR)/3_place.def \
+	  -rd in_files="$(call ORFS_SETTING,GDS_FILES)" -rd seal_file="" -rd out_file=$(KIT_RULES_DIR)/3_place.gds \
+	  -rd tech_file=$(call ORFS_SETTING,OBJECTS_DIR)/klayout.lyt -rd layer_map=$(call ORFS_SETTING,GDS_LAYER_MAP) \
+	  -r $(FLOW_HOME)/util/def2stream.py
 
 # lint and synthesis of a lane at every TAPS the specification allows
 taps-sweep:

@@ -408,7 +408,7 @@ The static drop limit is 2% at 1.25 times the peak workload's power, which is
      - Width, pitch (um)
    * - core ring
      - TopMetal1, TopMetal2
-     - 10, spacing 3, joined to the four core pads of each net
+     - 10, spacing 5 (TM2.bR), joined to the four core pads of each net
    * - mesh
      - TopMetal1 vertical, TopMetal2 horizontal
      - 2.2 and 4.0, pitch 151.2

@@ -11,8 +11,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Sized for the 19.2 mV static drop budget at 40 mW, fed only from the four VDD pads: a resistive
 # model of ring and mesh gives about 3 mV. The straps run at twice the stock pitch to leave
 # TopMetal1, the only vertical layer over the banks, to signals.
+# The rings are 10 um wide and run side by side over the whole core edge, so they stand 5 um apart:
+# the kit's layout rules, TopMetal2 (TM2.bR), ask at least 5 um beside a TopMetal2 line wider than
+# 5 um over a run of more than 50 um.
 define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1 TopMetal2}
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 3.0 \
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0 \
   -core_offsets 5.0 -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -pitch 7.56 -offset 0 -followpins \
   -extend_to_core_ring

@@ -41,6 +41,7 @@ step "table macro pins under a chip reset" scripts/table_pins_sim.sh
 for proof in tests/formal/*_equiv.sh; do
   step "formal equivalence: $(basename "$proof" .sh)" "$proof"
 done
+step "kit rules check on a bad and a good layout" make kit-rules-bad
 step "flow through placement" make place NUM_CORES="${NUM_CORES:-8}"
 step "signoff early on the placed database" \
   signoff_verdict build/ci/signoff_early.log --early "$results/3_place.odb" --out build/ci/signoff_early
@@ -51,6 +52,8 @@ step "floorplan targets" make check-floorplan
 step "scan chains" make check-scan
 step "clock gate groups of the synthesized netlist" python3 scripts/gate_groups.py "$results/1_2_yosys.v"
 step "reset slew on the placed database" make check-reset-slew
+step "kit rules on the placed database" \
+  bash -c "make placed-gds NUM_CORES='${NUM_CORES:-8}' && make check-kit-rules KIT_RULES_GDS=build/kit_rules/3_place.gds"
 step "spare cells on the placed database" env ODB="$results/3_place.odb" openroad -no_init -no_splash -exit scripts/check_spares.tcl
 
 echo
