@@ -28,6 +28,11 @@ export SETUP_SLACK_MARGIN = 0.2
 # error and for the antenna diodes that come after it.
 export SLEW_MARGIN = 30
 export CAP_MARGIN = 30
+# 60 rip-up iterations rather than the flow's 30: on the tree stage's database of commit 9473a5a the
+# first global route ended with an overflow of one Metal5 track in one gcell at (1152, 446), where the
+# via stacks of the VSS strap at x 1152.7 take horizontal tracks beside the accumulator's south-east
+# corner (3 in all); the 35th iteration cleared it.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route.tcl
 # The flow's own antenna repair at this stage is left out (an empty count skips it): it stops on the
