@@ -124,7 +124,7 @@ check-kit-rules: $(KIT_RULES_GDS)
 	python3 scripts/check_kit_rules.py $(KIT_RULES_GDS) $(KIT_RULES_DIR)/$(notdir $(basename $(KIT_RULES_GDS)))
 
 kit-rules-bad:
-	$(PYTHON_EXE) scripts/kit_rules_bad_input.py $(KIT_RULES_DIR)
+	python3 scripts/kit_rules_bad_input.py $(KIT_RULES_DIR)
 	! python3 scripts/check_kit_rules.py $(KIT_RULES_DIR)/kit_rules_bad.gds $(KIT_RULES_DIR)/bad --topcell kit_rules_test
 	python3 scripts/check_kit_rules.py $(KIT_RULES_DIR)/kit_rules_bad.gds $(KIT_RULES_DIR)/bad --topcell kit_rules_test \
 	  --expect TM2.bR=1
