@@ -528,3 +528,23 @@ Area is standard cells without fill, in um2.
      - 0 markers
      - 658,874
      - layout_mends
+   * - first whole run with the core ring 5 um apart, clean clone
+     - 9473a5a
+     - stopped in the first global route, overflow 3 (one Metal5 track)
+     - not reached
+     - not reached
+     - not reached
+     - 3
+     - not run
+     - not reached
+     - kit_rules
+   * - whole run, 60 rip-up iterations in global route, clean clone
+     - 8487d8d
+     - ``SIGNOFF FAIL pteropod_fes (not signed off): 28 passed; failed: electrical``; ``make check-kit-rules`` PASS
+     - +0.366
+     - 0
+     - +0.038
+     - 0 at global route
+     - 0 markers
+     - 658,927
+     - kit_rules
