@@ -3,7 +3,7 @@ Core ring spacing and the kit's TopMetal2 rules
 
 The kit's recommended rule TM2.bR asks for at least 5.0 um of space beside a
 TopMetal2 line wider than 5.0 um where the two run side by side for more than
-50.0 um (SG13G2 layout rules, TopMetal2). The sign-off command's DRC does not
+50.0 um (the kit's layout rules, 5.25 TopMetal2). The sign-off command's DRC does not
 report it. On commit ae13740 the core ring broke it twice, as
 ``pteropod_fes:drc:rule/TM2.bR``: 2 markers, at (1294.56, 346.38) and
 (1294.56, 2250.48).
@@ -13,7 +13,7 @@ Cause
 
 ``flow/pdn.tcl`` drew the core ring on TopMetal1 and TopMetal2 with 10 um lines
 3 um apart. TopMetal2 carries the ring's north and south sides, so the VDD and
-VSS lines ran 3 um apart over the whole core width, 1,929 um; the markers sit
+VSS lines ran 3 um apart over about 1,900 um, the core's width; the markers sit
 at the middle of each side's gap. The ring now stands 5 um apart on both
 layers. The outer (VDD) ring moves 2 um outwards and takes 30 of the 40 um
 between core and pads; the core, the pads and the feed points are unchanged
@@ -51,7 +51,8 @@ What was run:
        (``make placed-gds``)
      - PASS, no marker
    * - sealed GDS of the whole run of commit 8487d8d
-     - PASS, no marker (``make signoff``'s own step, 1 min 24 s by hand)
+     - PASS, no marker, in ``make signoff``'s own step and once by hand
+       (1 min 24 s)
 
 CI runs the first two and the placed database of its own flow; ``make
 signoff`` runs the check on the sealed GDS.
