@@ -17,7 +17,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: synth floorplan place flow-ci clean stamps ci cases taps-sweep four-state table-pins check-floorplan check-scan \
   check-reset-slew gate-distance scan-sim signoff image-placed image-routed \
-  check-kit-rules kit-rules-bad placed-gds
+  check-kit-rules kit-rules-bad placed-gds eco-slew-test
 
 synth: stamps
 	$(ORFS) synth
@@ -60,6 +60,16 @@ RESET_ODB ?= $(RESULTS)/3_place.odb
 RESET_SPEF ?=
 check-reset-slew: $(RESET_ODB)
 	ODB=$(RESET_ODB) SPEF=$(RESET_SPEF) openroad -no_init -no_splash -threads 4 -exit scripts/check_reset_slew.tcl
+
+# The ECO query's slew reading (flow/eco_slew.tcl) on the placed database, or any other
+# (ECO_SLEW_ODB=...): it runs with the kit's Liberty, finds a memory pin over a lowered limit, and
+# stops when a margin over 1 hides the timer's own violators (scripts/eco_slew_test.tcl).
+ECO_SLEW_ODB ?= $(RESULTS)/3_place.odb
+eco-slew-test: $(ECO_SLEW_ODB)
+	for case in good limits margin; do \
+	  ODB=$(ECO_SLEW_ODB) CASE=$$case WORK=build/eco_slew_test \
+	    openroad -no_init -no_splash -threads 1 -exit scripts/eco_slew_test.tcl || exit 1; \
+	done
 
 # distance from each clock gate to the centroid of its registers, on the placed database or any
 # later one (GATE_ODB=.../4_cts.odb)

@@ -11,6 +11,8 @@
 export ECO_ANTENNA_ROUNDS = 2
 ECO_HOLD_MARGIN = 0.04
 ECO_SETUP_MARGIN = 0.17
+# slew over this share of a pin's limit, at the slow, typical and fast corners (flow/eco_slew.tcl)
+ECO_SLEW_MARGIN = 0.85
 # tie cells joined by the query (flow/eco_ties.tcl): loads a tie cell, span of an SRAM run and reach
 # of other loads (um)
 ECO_TIE_FANOUT = 8
@@ -32,7 +34,7 @@ ifneq ($(ECO_ROUND),)
 ECO_BASE := $(patsubst %_eco$(if $(filter %_eco,$(FLOW_VARIANT)),,$(ECO_ROUND)),%,$(FLOW_VARIANT))
 ECO_SOURCE := $(if $(filter 1,$(ECO_ROUND)),$(ECO_BASE),$(ECO_BASE)_eco$(word $(ECO_ROUND),0 1 2 3 4 5 6 7 8))
 ECO_SOURCE_RESULTS := $(RESULTS_ROOT)/$(ECO_SOURCE)
-ECO_INPUTS := flow/eco.mk flow/eco.tcl flow/eco_edits.tcl flow/route_markers.tcl flow/antenna_diodes.tcl flow/eco_find.sh flow/eco_find.tcl flow/eco_list.tcl flow/eco_ties.tcl \
+ECO_INPUTS := flow/eco.mk flow/eco.tcl flow/eco_edits.tcl flow/route_markers.tcl flow/antenna_diodes.tcl flow/eco_find.sh flow/eco_find.tcl flow/eco_slew.tcl flow/eco_list.tcl flow/eco_ties.tcl \
   flow/layer_rc.tcl $(wildcard constraints/*.sdc)
 ECO_FINAL_FILES := 6_final.odb 6_final.sdc 6_final.v 6_final.def 6_final.spef
 
@@ -43,7 +45,7 @@ $(STAMPS)/eco: FORCE
 	@mkdir -p $(STAMPS)
 	@test -f $(ECO_SOURCE_RESULTS)/6_final.odb || { echo "eco: no database $(ECO_SOURCE_RESULTS)/6_final.odb"; exit 1; }
 	@{ sha256sum <$(ECO_SOURCE_RESULTS)/6_final.odb; \
-	  echo $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_ANTENNA_ROUNDS) $(ECO_TIE_FANOUT) $(ECO_TIE_SPAN) $(ECO_TIE_REACH); \
+	  echo $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_ANTENNA_ROUNDS) $(ECO_TIE_FANOUT) $(ECO_TIE_SPAN) $(ECO_TIE_REACH); \
 	  cat $(ECO_INPUTS); } | sha256sum >$@.new
 	@if ! cmp -s $@.new $@; then \
 	  echo "eco: inputs of $(FLOW_VARIANT) changed, the round runs again"; \
@@ -60,7 +62,7 @@ $(RESULTS)/eco_edits.tcl: $(STAMPS)/eco
 	  echo "eco: $(ECO_SOURCE) made no edits"; \
 	  cp $(ECO_SOURCE_RESULTS)/eco_edits.tcl $@.tmp; \
 	else \
-	  NUM_CORES=$(NUM_CORES) HOLD_MARGIN=$(ECO_HOLD_MARGIN) SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  NUM_CORES=$(NUM_CORES) HOLD_MARGIN=$(ECO_HOLD_MARGIN) SETUP_MARGIN=$(ECO_SETUP_MARGIN) SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
 	    TIE_FANOUT=$(ECO_TIE_FANOUT) TIE_SPAN=$(ECO_TIE_SPAN) TIE_REACH=$(ECO_TIE_REACH) FLOW_HOME=$(FLOW_HOME) \
 	    PDK_ROOT=$(PDK_ROOT) flow/eco_find.sh $(ECO_SOURCE_RESULTS) $(BACKEND_REPORTS)/eco_query $@.tmp \
 	    >$(BACKEND_LOGS)/6_0_eco_find.log 2>&1 || { tail -20 $(BACKEND_LOGS)/6_0_eco_find.log; exit 1; }; \

@@ -159,6 +159,9 @@ namespace eval eco {
     if { $new == $net } {
       error "eco: no buffer in front of $loads"
     }
+    # With one load the resizer puts the buffer in front of that pin and ignores -net (RSZ-0069);
+    # the buffer is put at the point given in either case, and the legalizer moves it into a free place.
+    [driver $new] setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
     $new setSigType [$net getSigType]
     mark $net
     mark $new
@@ -257,6 +260,27 @@ namespace eval eco {
     mark $net
     mark $new
     note "[$buffer getName] ($cell) at $pin (${location} um) takes its $count loads"
+  }
+
+  # buffer_driver with every load that the driver's net has when the edit is made, as the timer
+  # names them: for a driver whose own slew is over its limit, whose loads an earlier edit of the
+  # list may have changed.
+  proc buffer_driver_all { pin cell } {
+    set iterm [find_iterm $pin]
+    set net [$iterm getNet]
+    if { $net == "NULL" || ![$iterm isOutputSignal] } {
+      error "eco: $pin drives no net"
+    }
+    set loads {}
+    foreach other [$net getITerms] {
+      if { $other != $iterm && [$other isInputSignal] } {
+        lappend loads [get_full_name [get_pins [[$other getInst] getName]/[[$other getMTerm] getName]]]
+      }
+    }
+    if { [llength $loads] == 0 } {
+      error "eco: [$net getName] has no loads"
+    }
+    buffer_driver $pin $cell $loads
   }
 
   # A net routed again as it stands, for a route that extraction reads in pieces: its wires are

@@ -4,15 +4,17 @@
 # The database is extracted once for each corner. Every mode is timed at the slow and the fast corner,
 # one session each (flow/eco_find.tcl), and flow/eco_list.tcl makes a first list from the findings;
 # the sessions run again with that list applied, and the misses left add to the list. A third pass
-# times the final list as the forecast of the round. Environment: NUM_CORES sessions at a time,
-# HOLD_MARGIN, SETUP_MARGIN, TIE_FANOUT, TIE_SPAN, TIE_REACH, FLOW_HOME, PDK_ROOT.
+# times the final list as the forecast of the round. A session of the functional mode at the typical
+# corner reads slew alone, since sign-off checks slew at that corner too. Environment: NUM_CORES
+# sessions at a time, HOLD_MARGIN, SETUP_MARGIN, SLEW_MARGIN, TIE_FANOUT, TIE_SPAN, TIE_REACH,
+# FLOW_HOME, PDK_ROOT.
 set -euo pipefail
 source=$1
 query=$2
 list=$3
 root=$(cd "$(dirname "$0")/.." && pwd)
 platform=$FLOW_HOME/platforms/ihp-sg13g2
-export HOLD_MARGIN SETUP_MARGIN TIE_FANOUT TIE_SPAN TIE_REACH FLOW_HOME PDK_ROOT
+export HOLD_MARGIN SETUP_MARGIN SLEW_MARGIN TIE_FANOUT TIE_SPAN TIE_REACH FLOW_HOME PDK_ROOT
 
 # The cells that the flow may not use, which no resize may take: the design's list and the
 # platform's additions, as ORFS joins them.
@@ -33,11 +35,14 @@ mkdir -p "$query"
 
 # Sign-off's paths at the slow corner read about 12% more capacitance than the flow's extraction,
 # at the same resistance (on base_eco, a scan head's hold path and its clock tree to 7 ps); the fast
-# corner takes 12% less.
-for corner in $corners; do
+# corner takes 12% less. The typical corner takes the extraction as it is: with these factors the
+# slews of the twelve pins over their limit on the whole run of commit 8487d8d came out as sign-off
+# read them, at each of the three corners, to 1 ps.
+for corner in $corners typ; do
   case $corner in
     slow) factor=1.12 lib=$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib ;;
     fast) factor=0.88 lib=$platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib ;;
+    typ) factor=1.0 lib=$platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib ;;
   esac
   echo "read_liberty $lib
 read_db $ODB
@@ -60,11 +65,14 @@ fi
 run_pass() {
   local pass=$1 edits=$2
   mkdir -p "$query/$pass"
-  for mode in $modes; do
-    for corner in $corners; do
-      echo "$mode $corner"
+  {
+    for mode in $modes; do
+      for corner in $corners; do
+        echo "$mode $corner"
+      done
     done
-  done | xargs -P "${NUM_CORES:-4}" -L 1 bash -c '
+    echo "func typ"
+  } | xargs -P "${NUM_CORES:-4}" -L 1 bash -c '
     mode=$0 corner=$1
     CORNER=$corner MODE=$mode SPEF='"$query"'/$corner.spef FINDINGS='"$query/$pass"'/${mode}_$corner.txt \
       EDITS='"$edits"' openroad -no_init -no_splash -threads 1 -exit '"$root"'/flow/eco_find.tcl \

@@ -1,9 +1,10 @@
 # One session of the ECO query (flow/eco_find.sh): a routed database at one corner in one mode, as
 # sign-off times it, with its parasitics extracted at that corner. With several corners loaded, a
-# divided clock's latency mixes the corners, so each corner has a session of its own.
-# Environment: CORNER (slow or fast), MODE, ODB, SPEF, FINDINGS (the file written), HOLD_MARGIN,
-# SETUP_MARGIN, DONT_USE_CELLS, EDITS (an edit list applied in memory first, or empty), FLOW_HOME,
-# PDK_ROOT.
+# divided clock's latency mixes the corners, so each corner has a session of its own. A session at
+# the typical corner reads the slew of the nets alone.
+# Environment: CORNER (slow, fast or typ), MODE, ODB, SPEF, FINDINGS (the file written), HOLD_MARGIN,
+# SETUP_MARGIN, SLEW_MARGIN, DONT_USE_CELLS, EDITS (an edit list applied in memory first, or empty),
+# FLOW_HOME, PDK_ROOT.
 set root [file dirname [file dirname [file normalize [info script]]]]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set io $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
@@ -16,6 +17,8 @@ switch $corner {
          set sram slow_1p08V_125C }
   fast { set libs [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $io/sg13g2_io_fast_1p32V_3p6V_m40C.lib]
          set sram fast_1p32V_m55C }
+  typ  { set libs [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib $io/sg13g2_io_typ_1p2V_3p3V_25C.lib]
+         set sram typ_1p20V_25C }
   default { error "eco_find: no corner $corner" }
 }
 foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist} {
@@ -60,6 +63,19 @@ if { $::env(EDITS) != "" } {
 
 set findings [open $::env(FINDINGS) w]
 puts $findings "session\t$mode\t$corner"
+
+# Slew of every signal net at this corner, in every session and pass, against SLEW_MARGIN times the
+# limits that sign-off checks (flow/eco_slew.tcl). The flow repairs slew before routing only, on
+# estimated wires; on the whole run of commit 8487d8d sign-off found twelve pins over their limit
+# after routing, where no ECO round had looked.
+source $root/flow/eco_slew.tcl
+lassign [slew::findings $findings $libs $::env(SLEW_MARGIN)] nets pins over violators
+puts "eco_find: $mode $corner, $over of $nets nets with a pin over $::env(SLEW_MARGIN) of its slew limit\
+  ($pins pins read); $violators pins over the limit in the timer's report"
+if { $corner == "typ" } {
+  close $findings
+  exit 0
+}
 
 # hold and removal below the margin, at pins of cells; the ports' own checks are left to sign-off
 set count 0

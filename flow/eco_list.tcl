@@ -3,9 +3,10 @@
 # FOUND holds the sessions on the database as routed; CHECKED, if given, the sessions with the list
 # made from FOUND applied, whose hold misses add to the delay that a pin needs and whose setup
 # endpoints still under the margin get further resizes. Environment: HOLD_MARGIN, SETUP_MARGIN, SOURCE
-# (the database, named in the list's first line).
+# (the database, named in the list's first line), SLEW_MARGIN.
 set hold_margin $::env(HOLD_MARGIN)
 set setup_margin $::env(SETUP_MARGIN)
+set slew_margin $::env(SLEW_MARGIN)
 lassign $argv found checked
 
 proc read_findings { dir } {
@@ -105,6 +106,46 @@ proc read_setup { sessions } {
     }
   }
   return [list $paths $options $holds]
+}
+
+# slew: net -> driver, its slew over its limit at worst, state, driver's place, and each load over
+# the margin with its worst ratio of slew to limit over the sessions, from the slew lines of
+# flow/eco_slew.tcl
+proc read_slew { sessions } {
+  set nets {}
+  foreach session $sessions {
+    lassign $session mode corner lines
+    foreach line $lines {
+      set fields [split $line \t]
+      if { [lindex $fields 0] != "slew" } {
+        continue
+      }
+      check_fields $line $mode $corner 10 {3 4 6 7}
+      lassign $fields - net driver driver_slew driver_limit state x y over all
+      if { $state ni {free clock dont_touch port no_driver} } {
+        error "eco_list: no net state $state in $mode $corner: $line"
+      }
+      set ratio [expr {$driver_limit > 0 ? $driver_slew / $driver_limit : 0}]
+      if { ![dict exists $nets $net] } {
+        dict set nets $net [dict create driver $driver ratio $ratio state $state x $x y $y all $all loads {}]
+      } elseif { $ratio > [dict get $nets $net ratio] } {
+        dict set nets $net ratio $ratio
+      }
+      foreach load $over {
+        if { [llength $load] != 6 || ![string is double -strict [lindex $load 1]]
+             || ![string is double -strict [lindex $load 2]] || [lindex $load 5] ni {macro cell} } {
+          error "eco_list: a load of $net in $mode $corner is not {PIN SLEW LIMIT X Y KIND}: $load"
+        }
+        lassign $load pin slew limit load_x load_y kind
+        set load_ratio [expr {$slew / $limit}]
+        set text [format "%s %.3f ns (limit %.3f) at %s" $pin $slew $limit $corner]
+        if { ![dict exists $nets $net loads $pin] || $load_ratio > [lindex [dict get $nets $net loads $pin] 0] } {
+          dict set nets $net loads $pin [list $load_ratio $load_x $load_y $kind $text]
+        }
+      }
+    }
+  }
+  return $nets
 }
 
 proc check_fields { line mode corner count numbers } {
@@ -334,6 +375,10 @@ puts "# sourced by flow/eco.tcl with the procedures of flow/eco_edits.tcl. Hold 
 puts "# margin $setup_margin ns at the slow corner."
 set edits 0
 
+# pins that an edit below puts a cell in front of, and driver pins that take a buffer, with the cause
+set fronted {}
+set buffered {}
+
 # hold
 # Pins of one net that take the same cells share them. A delay cell counts with two thirds of its
 # measured early delay: beside a register at the end of a long pad net, one gave 0.30 ns of the
@@ -398,6 +443,9 @@ dict for {key members} $groups {
     puts "# [lindex $member 1]"
   }
   puts "eco::delay_pins [list [lmap member $members { lindex $member 0 }]] [list $cells]"
+  foreach member $members {
+    dict set fronted [lindex $member 0] hold
+  }
   incr edits
 }
 foreach comment $comments {
@@ -423,6 +471,7 @@ foreach antenna $antennas {
       puts "# the buffer leaves setup under the margin there"
     }
     puts "eco::delay_pins [list [list $pin]] sg13g2_buf_16"
+    dict set fronted $pin antenna
   }
   incr edits
 }
@@ -446,6 +495,7 @@ foreach capacitance $capacitances {
   }
   puts "# $text"
   puts "eco::buffer_driver [list $pin] sg13g2_buf_4 [list $loads]"
+  dict set buffered $pin capacitance
   incr edits
 }
 
@@ -480,6 +530,80 @@ foreach reset_slew $reset_slews {
   puts [format "# %s gives %d loads up to %.3f ns of slew" $net [llength $loads] $slew]
   puts "eco::buffer_reset [list $net] sg13g2_buf_8 $x $y [list $loads]"
   incr edits
+}
+
+# Slew over the margin, at any corner and in any mode. A driver whose own pin is over gets a buffer at
+# that pin that takes all its loads, so that it drives the buffer's input alone. Otherwise the wire
+# is the cause: a memory pin over its limit (0.595 ns at the slow corner, against 2.507 ns at a
+# standard cell's pin) gets a buffer of its own beside it, which the long wire then feeds; other
+# loads over their limit take a buffer halfway from the driver to the middle of them. A load that
+# takes a cell in front for hold or an antenna is driven by that cell beside it, and a driver that
+# takes a buffer for capacitance drives only that buffer, so these take no further buffer here. A
+# net that is over again once routed is found by the next round.
+set slews [read_slew $sessions]
+if { [dict size $slews] > 0 } {
+  puts "\n# slew over $slew_margin of the limit, at the corners checked"
+}
+dict for {net finding} $slews {
+  set driver [dict get $finding driver]
+  set ratio [dict get $finding ratio]
+  set state [dict get $finding state]
+  set loads [dict get $finding loads]
+  set texts [lmap {pin load} $loads { lindex $load 4 }]
+  if { $ratio > $slew_margin } {
+    lappend texts [format "driver %s at %.2f of its limit" $driver $ratio]
+  }
+  set text "$net: [join $texts {; }]"
+  if { $state != "free" } {
+    puts "# open: slew $text, a $state net"
+    continue
+  }
+  if { [dict exists $buffered $driver] } {
+    puts "# $text; the driver takes a buffer for [dict get $buffered $driver] above"
+    continue
+  }
+  puts "# $text"
+  if { $ratio > $slew_margin } {
+    # the loads as they stand once the edits above are made
+    puts "eco::buffer_driver_all [list $driver] sg13g2_buf_8"
+    incr edits
+    continue
+  }
+  set cells {}
+  dict for {pin load} $loads {
+    lassign $load - x y kind
+    if { [dict exists $fronted $pin] } {
+      puts "# $pin takes a cell in front for [dict get $fronted $pin] above"
+      dict unset loads $pin
+    } elseif { $kind == "macro" } {
+      puts "eco::buffer_loads [list $net] sg13g2_buf_4 $x $y [list [list $pin]]"
+      incr edits
+    } else {
+      lappend cells $pin $x $y
+    }
+  }
+  if { [llength $cells] > 0 } {
+    set sum_x 0
+    set sum_y 0
+    foreach {pin x y} $cells {
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [expr {[llength $cells] / 3}]
+    set x [format %.3f [expr {([dict get $finding x] + $sum_x / $count) / 2}]]
+    set y [format %.3f [expr {([dict get $finding y] + $sum_y / $count) / 2}]]
+    puts "eco::buffer_loads [list $net] sg13g2_buf_8 $x $y [list [dict keys [dict filter $loads script {pin load} { expr {[lindex $load 3] == "cell"} }]]]"
+    incr edits
+  }
+}
+# nets over the margin with the list applied, by estimate, that the list leaves as they were
+if { $checked != "" } {
+  dict for {net finding} [read_slew $checked_sessions] {
+    if { ![dict exists $slews $net] } {
+      set texts [lmap {pin load} [dict get $finding loads] { lindex $load 4 }]
+      puts "# open: slew with the list applied, by estimate: $net: [join $texts {; }]"
+    }
+  }
 }
 
 # Nets whose extraction is in pieces: a wire with a point where four path ends meet is rejoined,

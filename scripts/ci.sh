@@ -52,6 +52,7 @@ step "floorplan targets" make check-floorplan
 step "scan chains" make check-scan
 step "clock gate groups of the synthesized netlist" python3 scripts/gate_groups.py "$results/1_2_yosys.v"
 step "reset slew on the placed database" make check-reset-slew
+step "slew reading of the ECO query on the placed database" make eco-slew-test
 step "kit rules on the placed database" \
   bash -c "make placed-gds NUM_CORES='${NUM_CORES:-8}' && make check-kit-rules KIT_RULES_GDS=build/kit_rules/3_place.gds"
 step "spare cells on the placed database" env ODB="$results/3_place.odb" openroad -no_init -no_splash -exit scripts/check_spares.tcl
