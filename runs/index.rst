@@ -548,3 +548,23 @@ Area is standard cells without fill, in um2.
      - 0 markers
      - 658,927
      - kit_rules
+   * - slew of signal nets read by the ECO query, one ECO round on the final database of 8487d8d
+     - eab7bbf (ECO scripts)
+     - ``signoff run --only electrical,slack``: ``electrical`` 37 of 37, ``slack`` 84 of 84
+     - +0.437
+     - 0
+     - +0.036
+     - not run
+     - no marker in the ECO route
+     - not read
+     - signal_slew
+   * - whole run with the ECO's slew repair, clean clone
+     - eab7bbf
+     - ``SIGNOFF PASS pteropod_fes: 29 passed``; every project step after it passed but ``make check-delay-cells`` (OPEN, 1,403, the listed miss); ``make check-kit-rules`` PASS
+     - +0.438
+     - 0
+     - +0.038
+     - 0 at global route
+     - 0 markers
+     - 659,168
+     - signal_slew

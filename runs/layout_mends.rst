@@ -269,8 +269,8 @@ Its sign-off, on the database of round 2 (DRC 2,361 s)::
 +0.22016 (at ``u_calibration.u_accumulator.read_data[23]``; next +0.237 at
 ``u_aperture_memory.slot_sample[4]``), ``power_mw`` 79.609. Hold +0.040 ns,
 36,005 placed cells, utilization 57.5%, wire 2,707,644 um, IR drop 0.754%,
-0 DRC markers. ``--record`` wrote runs/signoff.csv, kept as release 1.2's
-record. The project's steps after it all passed as in the run above (BIST
+0 DRC markers. ``--record`` wrote runs/signoff.csv, which was release 1.2's
+record until the whole run of eab7bbf wrote main's (runs/signal_slew.rst). The project's steps after it all passed as in the run above (BIST
 power 45.78 mW, four-state, scan shift, 8 chains, spares, decap,
 utilization, clock tree at both corners), and ``check_delay_cells: OPEN 1306
 delay cells``, the listed miss. The README's layout picture is from this

@@ -10,15 +10,18 @@ in the background and is controlled over an SPI slave. The chip is one flat
 level, `pteropod_fes`, in IHP SG13G2 at 120 MHz, with 76 pads and 11 SRAM
 macros.
 
-Releases 1.0 and 1.1 are signed off. Release 1.2 is not signed off. The
-layout of commit 9602bed gave `SIGNOFF PASS pteropod_fes: 30 passed` from a
-build folder restarted in placement, not from a whole run of a clean
-checkout, and its core ring breaks the kit's TM2.bR twice (Known issues).
-Main draws the ring 5 um apart; its whole run from a clean clone, commit
-8487d8d, meets TM2.bR but ends in `SIGNOFF FAIL` on `electrical`: twelve pins
-of long signal nets over their slew limit at the slow corner (Open). Both
-miss the target of at most 900 delay cells at the bank and table inputs
-(1,306 and 1,401, listed in signoff/pending).
+Releases 1.0 and 1.1 are signed off. Main is signed off: the whole run of
+commit eab7bbf from a clean clone with an empty build folder gave `SIGNOFF
+PASS pteropod_fes: 29 passed`, and every project step after it passed, the
+kit rules check on its sealed GDS among them (no TM2.bR marker). It draws the
+core ring 5 um apart, and its ECO rounds repair the slew of every signal net
+at the slow, typical and fast corners (runs/signal_slew.rst). It misses one
+release 1.2 target, at most 900 delay cells at the bank and table inputs
+(1,403, listed in signoff/pending, so `make check-delay-cells` reports it as
+OPEN). Release 1.2 (commit 9602bed) is not signed off: its `SIGNOFF PASS`
+came from a build folder restarted in placement, not from a whole run of a
+clean checkout, and its core ring breaks the kit's TM2.bR twice (Known
+issues).
 
 Release 1.2 is a new mask set with clock gates, a planned bank clock offset,
 a registered read conflict and a reset tree on release 1.1's function. It
@@ -30,7 +33,7 @@ close, and an `rst_n` falling at a table write could write a corrupt entry
 ![routed chip](doc/images/routed.png)
 
 The routed chip of main (`make image-routed FLOW_VARIANT=chip_eco` on the
-database of the whole run of commit 8487d8d): eight
+sealed GDS of the whole run of commit eab7bbf): eight
 512x64 banks in two columns in the north, the three 64x64 tables in the
 south-west, the logic between them, and the pad ring with the core clock pad
 at the east end of the south side.
@@ -42,17 +45,20 @@ at the east end of the south side.
 | 1.0 | ae082bb | first tape-out | `git checkout ae082bb && make signoff NUM_CORES=8 SIGNOFF_ARGS="--record -j 8"` | `SIGNOFF PASS pteropod_fes: 29 passed; not applicable: lock, frozen, rebuilt, levels, record` |
 | 1.1 | f113eb7 | a `CTRL` write that sets `run` during memory BIST is refused; metal-only ECO from a spare cell | `git checkout f113eb7 && make signoff NUM_CORES=8 SIGNOFF_ARGS="--record -j 8"` (release 1.0, then release 1.1 from its database; 1.1's lines in `build/release_signoff.log`) | `SIGNOFF PASS pteropod_fes_1_1: 30 passed; not applicable: lock, rebuilt, levels, record` |
 | 1.2 | 9602bed (ECO scripts); flow inputs to the route stage of 1dd015b | clock gates, bank clock offset, registered read conflict, reset tree; release 1.1's function; headers right after a firing's last sample; table writes under `rst_n`; tie cells joined and reset tree slew buffered by the ECO | `git checkout 9602bed && make signoff NUM_CORES=8 SIGNOFF_ARGS="--record -j 8"` | not signed off: `SIGNOFF PASS pteropod_fes: 30 passed; not applicable: frozen, rebuilt, levels, record` from a build folder restarted in placement, not from a whole run of a clean checkout; delay cells 1,306 against at most 900, missed; its core ring breaks TM2.bR (Known issues) |
-| main | 8487d8d | core ring 5 um apart (TM2.bR); 60 rip-up iterations in global route; the kit rules check | `git checkout 8487d8d && make signoff NUM_CORES=8 SIGNOFF_ARGS="--record -j 8"` | not signed off: `SIGNOFF FAIL pteropod_fes (not signed off): 28 passed; failed: electrical; not applicable: lock, frozen, rebuilt, levels, record`; delay cells 1,401 against at most 900, missed |
+| main | eab7bbf | release 1.2's design; core ring 5 um apart (TM2.bR); 60 rip-up iterations in global route; the kit rules check; the ECO rounds repair the slew of every signal net at three corners | `git checkout eab7bbf && make signoff NUM_CORES=8 SIGNOFF_ARGS="--record -j 8"` | `SIGNOFF PASS pteropod_fes: 29 passed; not applicable: lock, frozen, rebuilt, levels, record`; delay cells 1,403 against at most 900, missed (listed) |
 
 The lines of releases 1.0 and 1.1 are from a whole run of commit f113eb7 in a
 clean clone with an empty build folder (lock is not applicable in a clone
 without the locked limits beside it). Release 1.2's line is from `make
 signoff` at commit 9602bed in the main build folder, whose stages up to the
 route stage had been built from the flow inputs of commit 1dd015b, restarted
-twice in placement (runs/layout_mends.rst). runs/signoff.csv holds its
-figures for `pteropod_fes`. Main's line is from a whole run of commit
-8487d8d in a clean clone with an empty build folder, in 3 h 2 min
-(runs/kit_rules.rst). The targets and status of releases 1.0 and 1.1
+twice in placement (runs/layout_mends.rst). Main's line is from a whole run
+of commit eab7bbf in a clean clone with an empty build folder, in 3 h 37 min
+(runs/signal_slew.rst); runs/signoff.csv holds its figures for
+`pteropod_fes`. The whole run of 8487d8d, before the slew repair, ended in
+`SIGNOFF FAIL` on `electrical` (runs/kit_rules.rst). The commits after
+eab7bbf change documents, runs/signoff.csv and the text of the delay-cells
+row of signoff/pending only. The targets and status of releases 1.0 and 1.1
 are in runs/release_1_0.rst, the release 1.1 ECO in runs/release_1_1.rst, and
 every run in runs/index.rst.
 
@@ -61,12 +67,12 @@ every run in runs/index.rst.
 Every target of the specification stays as in release 1.0 (runs/release_1_0.rst).
 Release 1.2 adds these.
 
-| Figure | Release 1.0 | Release 1.2 target | Release 1.2 (layout run of 9602bed) | Whole run of 8487d8d |
+| Figure | Release 1.0 | Release 1.2 target | Release 1.2 (layout run of 9602bed) | Main (whole run of eab7bbf) |
 |---|---|---|---|---|
 | power at the peak workload (`power_mw`, typical) | 104.7 mW | 95.0 mW at most | 79.6 mW, met | 79.5 mW, met |
-| standard-cell area (`cell_area_um2`) | 673,830 um2 | 660,000 um2 at most | 658,874 um2, met | 658,927 um2, met |
-| worst setup slack, slow corner, every mode | +0.136 ns | +0.136 ns at least | +0.220 ns, met | +0.366 ns, met |
-| delay cells at the bank and table inputs | 1,584 | 900 at most | 1,306, missed (listed in signoff/pending) | 1,401, missed |
+| standard-cell area (`cell_area_um2`) | 673,830 um2 | 660,000 um2 at most | 658,874 um2, met | 659,168 um2, met |
+| worst setup slack, slow corner, every mode | +0.136 ns | +0.136 ns at least | +0.220 ns, met | +0.438 ns, met |
+| delay cells at the bank and table inputs | 1,584 | 900 at most | 1,306, missed (listed in signoff/pending) | 1,403, missed (listed) |
 | slew at reset pins, slow corner | 0.74 ns | 0.5 ns at most | 0.426 ns extracted at the reset pins, 0.469 ns at any load of the trees, met | 0.332 ns at the reset pins, 0.371 ns at any load, met |
 | memory BIST power | 72.2 mW | reported, below the workload's | 45.8 mW, met | 45.8 mW, met |
 
@@ -78,12 +84,12 @@ with the slow SPEF of its views, run by hand after it (PASS). Hold slack
 after the sign-off passed: BIST power, four-state and scan shift simulation,
 scan chains (8 chains, every register on one), spare cells, decap,
 utilization and the clock tree at both corners. The last column is the whole
-run of commit 8487d8d (runs/kit_rules.rst), measured the same way; its hold
-slack is +0.038 ns, with 35,981 placed cells at 57.5% utilization, and every
+run of commit eab7bbf (runs/signal_slew.rst), measured the same way, its
+reset slew by `make check-reset-slew` by hand on the final database with the
+views' slow SPEF; its hold slack is +0.038 ns at 57.5% utilization, and every
 project step after its sign-off passed but `make check-delay-cells` (OPEN, the
 listed miss), with `make check-kit-rules` on its sealed GDS among them (PASS,
-no marker). Its sign-off failed `electrical` (Open), so none of its figures is
-signed off.
+no marker).
 
 ## Test
 
@@ -99,12 +105,12 @@ through placement, `signoff run --early` and the crossings check on the
 placed database, and the floorplan, scan and spare-cell checks, and ends with
 a line counting the steps that passed and failed. CI calls it from `.ci/run`.
 It also runs the formal equivalence proofs of `tests/formal`, the clock gate
-groups of the synthesized netlist, the reset slew check, and the kit rules
-check (below, Known issues) on a generated bad and good layout and on the
-placed database written as GDS. From a clean clone of commit 2b83af7 with an
-empty `HOME` it gave `22 passed, 0 failed` in 21 minutes with `NUM_CORES=8`;
-commit 9473a5a gave the same in 24 minutes with `NUM_CORES=4`, beside a whole
-layout run on 8 threads.
+groups of the synthesized netlist, the reset slew check, the ECO query's
+slew reading on the placed database with a good and two bad inputs, and the
+kit rules check (below, Known issues) on a generated bad and good layout and
+on the placed database written as GDS. From a clean clone of commit eab7bbf
+with an empty `HOME` it gave `23 passed, 0 failed` in 20 minutes with
+`NUM_CORES=4`, beside a whole layout run on 8 threads.
 
 ## Build
 
@@ -112,12 +118,13 @@ layout run on 8 threads.
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `gds` | the flow's databases under `build/flow`, then the sealed and filled GDS |
 | `make route-resume` | the route stage taken up again from its first detailed route (runs/antenna_rounds.rst) |
-| `make eco` | the ECO rounds on the final database, found by query (flow/eco.mk) |
+| `make eco` | the ECO rounds on the final database, found by query (flow/eco.mk): hold, setup, antennas, capacitance, clock and reset tree slew, and the slew of every signal net at the slow, typical and fast corners |
 | `make signoff` | the chip rebuilt to its routed database, the ECO rounds, GDS and views, the whole sign-off, the BIST power run and the project's own checks; `SIGNOFF_ARGS` passes options such as `--record` |
 | `make views` | the hand-off views of the final database, each with its check |
 | `make check-spares`, `check-decap`, `check-utilization`, `check-clock-tree`, `check-delay-cells`, `scan-sim` | the project's own checks on the final database |
 | `make check-kit-rules` | the kit's TopMetal2 rules with its recommended TM2.bR, and TM2.bR with transparent edges (`scripts/check_kit_rules.py`), on the sealed GDS or on `KIT_RULES_GDS` |
 | `make kit-rules-bad`, `placed-gds` | the kit rules check failing on a generated bad layout and passing on a good one; the placed database as GDS |
+| `make eco-slew-test` | the ECO query's slew reading (`flow/eco_slew.tcl`) on the placed database: with the kit's Liberty, with the memories' limits lowered (it must find `A_BIST_ADDR[4]`), and with a margin that hides the timer's violators (it must stop) |
 | `make check-clock-tree-cts`, `check-reset-slew`, `gate-distance` | the clock tree, reset slew and gate distances on the tree stage's or placed database |
 | `make pinout`, `feed-points`, `integration-figures`, `image-routed` | generated documents and figures from a database or a whole run |
 | `make cases`, `taps-sweep`, `table-pins` | test cases from the reference model; a lane at every `TAPS` from 2 to 6; the table pins simulation |
@@ -154,30 +161,29 @@ and nine rules it had left to the reader. In the layout run of the mends,
 the release 1.2 goals of area and setup slack were recovered by the ECO (tie
 cells joined, a long read path resized; runs/layout_mends.rst, "The two
 goals"), and the reset trees' slew by buffers that the ECO puts on three of
-their nets ("Reset tree slew").
+their nets ("Reset tree slew"). The slew of every signal net after routing:
+the ECO query reads it at the slow, typical and fast corners and buffers each
+net with a pin over 85% of its limit; the whole run of 8487d8d had failed
+`electrical` at twelve pins, and that of eab7bbf passed it
+(runs/signal_slew.rst). The kit's TM2.bR at the core ring (Known issues).
 
-Open for release 1.2, which is not signed off for the first, third and
-fourth items below:
+Open. Main's layout (whole run of eab7bbf) is signed off with the first two
+items standing in signoff/pending and the fourth outside sign-off; release
+1.2's layout (9602bed) is not signed off for the third.
 
-- Hold delay cells at the bank and table inputs: 1,306 against the target of
-  900 on the layout of 9602bed and 1,401 on the whole run of 8487d8d, a goal
-  missed after three attempts and listed in signoff/pending (`delay-cells`),
-  so `make check-delay-cells` reports it as OPEN, a listed miss
+- Hold delay cells at the bank and table inputs: 1,403 against the target of
+  900 on main's layout, 1,306 on the layout of 9602bed, a goal missed after
+  three attempts and listed in signoff/pending (`delay-cells`), so `make
+  check-delay-cells` reports it as OPEN, a listed miss
   (runs/clock_schedule.rst).
-- Six mutant survivors stand in signoff/pending with the test each needs or
-  the reason none is known; one is new with the mends (`mutant-0`).
+- Six mutant survivors of the RTL stand in signoff/pending with the test each
+  needs or the reason none is known; one is new with the mends (`mutant-0`).
 - The layout of 9602bed, whose line is from the main build folder restarted
-  twice in placement, breaks TM2.bR at the core ring (Known issues).
-- The whole run of 8487d8d fails `electrical` at every mode: at the slow
-  corner, twelve pins over their slew limit. A `sg13g2_nand4_1` at (897, 1417)
-  drives a 404 um net across bank 6 to a buffer at (909, 1013), 3.283 ns
-  against 2.507 ns. The BIST address bits 4 and 7 reach banks 0, 2 and 4 at
-  up to 0.961 ns against the macros' 0.595 ns (0.665 against 0.476 at the
-  typical corner and 0.496 against 0.38 at the fast). Two accumulator write
-  data inputs read 2.644 and 2.525 ns against 2.507 ns. This run's placement
-  differs from that of 9602bed, where `electrical` passed. The ECO rounds
-  buffer for capacitance, clock slew and the reset trees' slew, not for the
-  slew of other signal nets. Not mended (runs/kit_rules.rst).
+  twice in placement, breaks TM2.bR at the core ring (Known issues); it was
+  not rebuilt.
+- The kit's recommended Pad.fR, which sign-off does not count, gives 889
+  markers at the pad cells beside their bond pads on every layout, main's
+  among them (Known issues); not mended.
 
 Weaknesses:
 
@@ -193,7 +199,12 @@ Weaknesses:
   its induction, since 5 and 6 cycles did not finish.
 - The floorplan's tie repair still gives each tied input a cell of its own;
   the ECO joins them after routing (1,530 cells taken out on the layout of
-  9602bed, 1,531 on the whole run of 8487d8d).
+  9602bed, 1,531 on main's).
+- The ECO query's slew reading takes its limits from its own reading of the
+  Liberty text, checked against the timer's list of pins over their limit but
+  not pin by pin; reads the typical corner in the functional mode only; and
+  reads the last ECO round's own routes only by estimate, so a net that this
+  round's route makes slow is left to sign-off (runs/signal_slew.rst).
 - On the layout of 9602bed, 21 of the accumulator's 64 read registers lie
   north of the macro, whose pins face south; `A_DOUT[23]` reaches its register through ten buffers,
   and ECO round 1's second route of the memory pins' nets took that path from
@@ -244,8 +255,8 @@ the checks that find them.
 
 | Item | Status |
 |---|---|
-| `pteropod_fes:drc:rule/TM2.bR` | mended on main, not in a signed-off layout: the core ring's 10 um VDD and VSS lines ran 3 um apart along the north and south core edges, 2 markers at (1294.56, 346.38) and (1294.56, 2250.48), in every layout up to commit ae13740, release 1.2's of 9602bed among them (`make check-kit-rules` gave the same two on the floorplan database of ae13740 written as GDS). From commit 9473a5a they stand 5 um apart (flow/pdn.tcl); the sealed GDS of the whole run of 8487d8d has no marker (`KIT RULES PASS`), but that run failed sign-off on `electrical` (Open). |
-| `pteropod_fes:drc:rule/Pad.fR_M2`, `Pad.fR_M3`, `Pad.fR_M4`, `Pad.fR_M5`, `Pad.fR_TM1`, `Pad.fR_TM2` | open, not mended: the kit's recommended exit length of 7 um for metal leaving a bond pad gives 889 markers (Metal2 485, Metal3 to TopMetal1 76 each, TopMetal2 100) just inside each pad cell's outer edge, beside its bond pad, on the placed database of commit 9473a5a written as GDS (`scripts/check_kit_rules.py` with `--table pad`). The bond pads are placed as the flow's platform places them. Found by the project's own run of the kit's other recommended rules and not looked into further (runs/kit_rules.rst); `make check-kit-rules` does not run this table. |
+| `pteropod_fes:drc:rule/TM2.bR` | mended on main, in its signed-off layout: the core ring's 10 um VDD and VSS lines ran 3 um apart along the north and south core edges, 2 markers at (1294.56, 346.38) and (1294.56, 2250.48), in every layout up to commit ae13740, release 1.2's of 9602bed among them (`make check-kit-rules` gave the same two on the floorplan database of ae13740 written as GDS). From commit 9473a5a they stand 5 um apart (flow/pdn.tcl); the sealed GDS of the whole run of eab7bbf, which signed off, has no marker (`KIT RULES PASS`). Release 1.2's layout keeps the two markers. |
+| `pteropod_fes:drc:rule/Pad.fR_M2`, `Pad.fR_M3`, `Pad.fR_M4`, `Pad.fR_M5`, `Pad.fR_TM1`, `Pad.fR_TM2` | open, not mended: the kit's recommended exit length of 7 um for metal leaving a bond pad gives 889 markers (Metal2 485, Metal3 to TopMetal1 76 each, TopMetal2 100) just inside each pad cell's outer edge, beside its bond pad, on the placed database of commit 9473a5a written as GDS (`scripts/check_kit_rules.py` with `--table pad`). The bond pads are placed as the flow's platform places them. Found by the project's own run of the kit's other recommended rules and not looked into further (runs/kit_rules.rst); `make check-kit-rules` does not run this table. Sign-off's `drc` on the whole run of eab7bbf noted 889 such markers inside the kit's pad cells, where a bond pad meets its I/O cell, as not counted. |
 
 The kit's deck checks TM2.bR with shielded edges and gives no marker where
 both lines are wide, as on the core ring; `make check-kit-rules` runs the
