@@ -108,8 +108,9 @@ It also runs the formal equivalence proofs of `tests/formal`, the clock gate
 groups of the synthesized netlist, the reset slew check, the ECO query's
 slew reading on the placed database with a good and two bad inputs, and the
 kit rules check (below, Known issues) on a generated bad and good layout and
-on the placed database written as GDS. From a clean clone of commit eab7bbf
+on the placed database written as GDS. From a clean clone of commit fdc5e21
 with an empty `HOME` it gave `23 passed, 0 failed` in 20 minutes with
+`NUM_CORES=8`; commit eab7bbf gave the same in 20 minutes with
 `NUM_CORES=4`, beside a whole layout run on 8 threads.
 
 ## Build
